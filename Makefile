@@ -1,31 +1,44 @@
-# Assent-MAU: RTL to placed databases, bench and sign-off
+# Assent-MAU: RTL to GDS and hand-off views, bench and sign-off
 
 SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF ?= signoff
 LEVELS := mau_stage mau_hub mau_top
 
-.PHONY: all place bench early ci model clean
+.PHONY: all place route views signoff bench early ci model clean
 
-all: place
+all: views
 
 include flow/flow.mk
 include flow/top.mk
 include model/murphi/model.mk
 include tb/bench.mk
 include scripts/checks.mk
+include tests/sim_checks.mk
+include scripts/own_checks.mk
 
 place: place-mau_stage place-mau_hub place-mau_top
+route: gds-mau_stage gds-mau_hub gds-mau_top
+
+# Hand-off views of every level
+views: route abstract-mau_stage abstract-mau_hub abstract-mau_top
+	scripts/handoff.sh
+
+# Full sign-off: every level rebuilt to GDS, the signoff command on each, and the own checks
+OWN_CHECKS ?= check-floorplan-mau_stage check-floorplan-mau_hub four-state scan-shift-mau_stage \
+  scan-shift-mau_hub scan-shift-mau_top slvt-share channels ir-sum clock-tree flat-timing
+signoff: views
+	OWN_CHECKS="$(OWN_CHECKS)" scripts/signoff.sh
 
 # Functional checks of the sources (each level's configuration, one output folder each)
 bench:
 	$(SIGNOFF) run signoff/mau_top.toml --only lock,design,bench --out build/signoff/bench_mau_top
 
 # Constraints and taps before routing
-early: place-mau_stage place-mau_hub synth-mau_top
+early: place-mau_stage place-mau_hub placed-views-mau_stage placed-views-mau_hub synth-mau_top
 	$(SIGNOFF) run signoff/mau_stage.toml --early build/mau_stage/4_place.odb
 	$(SIGNOFF) run signoff/mau_hub.toml --early build/mau_hub/4_place.odb
-	$(SIGNOFF) run signoff/mau_top.toml --early build/mau_top/1_synth.v
+	$(SIGNOFF) run signoff/mau_top.toml --early build/mau_top/1_synth.v -D views=placed
 
 # The test command of the README, run by CI
 ci:

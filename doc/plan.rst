@@ -343,10 +343,16 @@ scan chains (longest)         28 (272 flops)       41 (278 flops)
 ============================  ===================  ===================
 
 In the stage, the action SRAM's address is sampled at E_2 from the index
-select near the input, so the SRAM sits at the input side, flush with the
-bottom edge and mirrored so that its pins face the banks. A 10.8 um plain
-channel to the left edge holds the input registers of the pin slots beside
-it. The banks sit near the middle of the width: lane 0 at the top with its
+select near the input, so the SRAM sits in the input half, flush with the
+bottom edge and mirrored so that its pins face the banks. The SRAM blocks M1
+to M4 across the 300 pin slots of its band, and M6 over it (about 550 free
+tracks) cannot take all of their nets. The channel to the left edge therefore
+holds the input registers of those slots and the vertical jogs of the nets
+that pass above the SRAM. Global route overflowed on M3 and M5 in that
+channel at 10.8 um (3,597 overflows) and at 24 um (947), and routed clean at
+36 um (run partition_groute_02). Each feedthrough bit has one buffer, fixed
+beside its ``ft_i`` pin during global placement, which drives the run to
+``ft_o`` on M6, so no feedthrough cell sits in that channel. The banks sit near the middle of the width: lane 0 at the top with its
 pins facing west, lane 1 at the bottom facing east, 12 um from the SRAM's pin
 edge. Macro halos are 2.16 um on the pin side and 1.08 um elsewhere, with a
 3 um soft blockage beyond each pin edge for hold buffers: the kit's SRAM

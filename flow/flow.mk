@@ -1,9 +1,8 @@
-# Partition flow, RTL to placed database and abstract
+# Partition flow, RTL to GDS and abstract
 
 THREADS ?= 4
 FLOW_LEVELS := mau_stage mau_hub
-FLOW_RTL := $(filter-out rtl/macros/%,$(wildcard rtl/*.sv))
-FLOW_COMMON := flow/platform.tcl flow/flow.mk
+FLOW_COMMON := flow/platform.tcl
 OPENROAD ?= openroad
 YOSYS ?= yosys
 
@@ -27,14 +26,13 @@ env LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) $(4) \
 endef
 
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) abstract-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1)
 synth-$(1): build/$(1)/1_synth.odb
 floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 place-$(1): build/$(1)/4_place.odb
-abstract-$(1): build/$(1)/$(1).lef
 
-build/$(1)/1_synth.inputs: flow-force $(FLOW_RTL) $(FLOW_COMMON) flow/synth.tcl flow/synth_odb.tcl flow/$(1).tcl
+build/$(1)/1_synth.inputs: flow-force $$(shell tclsh flow/rtl_files.tcl $(1)) flow/rtl_files.tcl $(FLOW_COMMON) flow/synth.tcl flow/synth_odb.tcl flow/$(1).tcl
 	$$(flow_stamp)
 
 build/$(1)/1_synth.odb: build/$(1)/1_synth.inputs
@@ -61,23 +59,20 @@ build/$(1)/4_place.inputs: flow-force build/$(1)/3_pdn.odb $(FLOW_COMMON) flow/p
 build/$(1)/4_place.odb: build/$(1)/4_place.inputs
 	$$(call flow_openroad,$(1),flow/place.tcl,4_place)
 
-# One session a corner: with several corners loaded, every timing view gets the slow clock-to-output.
-build/$(1)/abstract.inputs: flow-force build/$(1)/4_place.odb $(FLOW_COMMON) flow/abstract.tcl flow/$(1).tcl constraints/$(1).func.sdc
-	$$(flow_stamp)
-
-build/$(1)/$(1).lef: build/$(1)/abstract.inputs
-	$$(call flow_openroad,$(1),flow/abstract.tcl,abstract_SS,CORNER=SS)
-	$$(call flow_openroad,$(1),flow/abstract.tcl,abstract_FF,CORNER=FF)
-	$$(call flow_openroad,$(1),flow/abstract.tcl,abstract_TT,CORNER=TT WRITE_LEF=1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# Clock tree and global route, judged before any detailed routing
+# Clock tree, global route, detailed route, final files, GDS and abstract
 define flow_route
-.PHONY: cts-$(1) groute-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1) abstract-$(1) placed-views-$(1)
 cts-$(1): build/$(1)/5_cts.odb
 groute-$(1): build/$(1)/6_groute.odb
+route-$(1): build/$(1)/7_route.odb
+final-$(1): build/$(1)/final.odb
+gds-$(1): build/$(1)/final.gds
+abstract-$(1): build/$(1)/abstract/$(1).lef
+placed-views-$(1): build/$(1)/placed/$(1).lef
 
 build/$(1)/5_cts.inputs: flow-force build/$(1)/4_place.odb $(FLOW_COMMON) flow/cts.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	$$(flow_stamp)
@@ -93,6 +88,45 @@ build/$(1)/6_groute.odb: build/$(1)/6_groute.inputs
 	IMAGE_DB=$$@ IMAGE_PNG=build/$(1)/reports/6_groute.png IMAGE_RESOLUTION=0.25 IMAGE_SUPPLY=0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/top_image.tcl > build/$(1)/6_groute_image.log 2>&1 \
 	  || { tail -n 20 build/$(1)/6_groute_image.log; exit 1; }
+
+build/$(1)/7_route.inputs: flow-force build/$(1)/6_groute.odb $(FLOW_COMMON) flow/route.tcl flow/$(1).tcl constraints/$(1).func.sdc
+	$$(flow_stamp)
+
+build/$(1)/7_route.odb: build/$(1)/7_route.inputs
+	$$(call flow_openroad,$(1),flow/route.tcl,7_route)
+
+build/$(1)/final.inputs: flow-force build/$(1)/7_route.odb $(FLOW_COMMON) flow/final.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
+	$$(flow_stamp)
+
+build/$(1)/final.odb: build/$(1)/final.inputs
+	$$(call flow_openroad,$(1),flow/final.tcl,final)
+	IMAGE_DB=$$@ IMAGE_PNG=build/$(1)/reports/final.png IMAGE_RESOLUTION=0.25 IMAGE_SUPPLY=0 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/top_image.tcl > build/$(1)/final_image.log 2>&1 \
+	  || { tail -n 20 build/$(1)/final_image.log; exit 1; }
+
+build/$(1)/gds.inputs: flow-force build/$(1)/final.odb flow/gds.sh flow/platform.tcl
+	$$(flow_stamp)
+
+build/$(1)/final.gds: build/$(1)/gds.inputs
+	flow/gds.sh $(1) > build/$(1)/gds.log 2>&1 || { tail -n 20 build/$(1)/gds.log; exit 1; }
+
+# One session a corner: with several corners loaded, every timing view gets the slow clock-to-output.
+build/$(1)/abstract/inputs: flow-force build/$(1)/final.odb $(FLOW_COMMON) flow/abstract.tcl flow/$(1).tcl constraints/$(1).func.sdc
+	$$(flow_stamp)
+
+build/$(1)/abstract/$(1).lef: build/$(1)/abstract/inputs
+	$$(call flow_openroad,$(1),flow/abstract.tcl,abstract_SS,ABSTRACT_SOURCE=final CORNER=SS)
+	$$(call flow_openroad,$(1),flow/abstract.tcl,abstract_FF,ABSTRACT_SOURCE=final CORNER=FF)
+	$$(call flow_openroad,$(1),flow/abstract.tcl,abstract_TT,ABSTRACT_SOURCE=final CORNER=TT WRITE_LEF=1)
+
+# Views of the placed block, for CI's early run of the top only
+build/$(1)/placed/inputs: flow-force build/$(1)/4_place.odb $(FLOW_COMMON) flow/abstract.tcl flow/$(1).tcl constraints/$(1).func.sdc
+	$$(flow_stamp)
+
+build/$(1)/placed/$(1).lef: build/$(1)/placed/inputs
+	$$(call flow_openroad,$(1),flow/abstract.tcl,placed_SS,ABSTRACT_SOURCE=placed CORNER=SS)
+	$$(call flow_openroad,$(1),flow/abstract.tcl,placed_FF,ABSTRACT_SOURCE=placed CORNER=FF)
+	$$(call flow_openroad,$(1),flow/abstract.tcl,placed_TT,ABSTRACT_SOURCE=placed CORNER=TT WRITE_LEF=1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_route,$(level))))

@@ -1,4 +1,4 @@
-# Global route: congestion by layer, timing on global-route parasitics, incremental repair
+# Global route: congestion by layer, repair on global-route parasitics
 set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
 source flow/platform.tcl
@@ -60,15 +60,39 @@ proc write_overflow {log file} {
   return $overflow
 }
 
-tee -variable route_log [list global_route -congestion_iterations 3 -allow_congestion -verbose \
+tee -variable route_log [list global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $out_dir/reports/groute_congestion.rpt]
 set overflow [write_overflow $route_log $out_dir/reports/groute_overflow.txt]
 puts "groute: total overflow $overflow"
 
 # Timing on global-route parasitics
-# Repair on these parasitics waits for a route without overflow: with global_route -start_incremental,
-# repair_design made no progress on either partition in eight minutes.
 estimate_parasitics -global_routing
+write_slack_summary $out_dir/reports/groute_slack_before.txt groute_before
+write_timing_paths $out_dir/reports/groute_timing_before.txt
+
+# Repair on global-route parasitics
+# Only a route with little overflow gives wires worth repairing against. The detailed router clears
+# a few dozen overflows locally, while thousands mean detours that repair cannot mend. After each
+# repair the design is routed again in full: with 55 overflows left in the hub, the incremental
+# route (global_route -end_incremental) ran in layer assignment for over 25 minutes.
+set repair_overflow_limit 100
+if {$overflow <= $repair_overflow_limit} {
+  repair_design
+  detailed_placement
+  global_route -congestion_iterations 20 -allow_congestion \
+    -congestion_report_file $out_dir/reports/groute_congestion_design.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin 6 -max_utilization 80 -max_buffer_percent 50
+  set_dont_use $dont_use_cells
+  detailed_placement
+  tee -variable route_log [list global_route -congestion_iterations 20 -allow_congestion -verbose \
+    -congestion_report_file $out_dir/reports/groute_congestion_repaired.rpt]
+  set overflow [write_overflow $route_log $out_dir/reports/groute_overflow.txt]
+  puts "groute: total overflow after repair $overflow"
+  estimate_parasitics -global_routing
+}
 write_slack_summary $out_dir/reports/groute_slack.txt groute
 write_timing_paths $out_dir/reports/groute_timing.txt
 report_clock_skew -setup -digits 1 > $out_dir/reports/groute_skew.txt

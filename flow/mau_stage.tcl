@@ -25,9 +25,11 @@ set target_utilization 0.52
 set edge_pin_margin 2.0
 
 # Macros
-# The action SRAM leaves a plain channel to the left edge for the input registers of its rows, and
-# one in front of its pins.
-set action_sram_offset 10.8
+# The action SRAM blocks M1 to M4 across the 300 pin slots of its band, and M6 alone cannot carry
+# their nets over it. The channel to the left edge holds the input registers of those slots and
+# the vertical jogs of the nets that pass above the SRAM. At 10.8 and 24 um it overflowed on M3
+# and M5, in proportion to the jogs that the channel could not take.
+set action_sram_offset 36.0
 set sram_pin_channel 12.0
 set macro_halo 1.08
 set pin_side_halo 2.16
@@ -117,4 +119,56 @@ proc place_partition_pins {die_box} {
   set high [expr {$top - $edge_pin_margin}]
   place_slot_pins left $pin_layers_horizontal [lmap slot $slots {lrange $slot 0 1}] $low $high
   place_slot_pins right $pin_layers_horizontal [lmap slot $slots {lrange $slot 2 3}] $low $high
+}
+
+# Each feedthrough bit has one buffer from synthesis. Global placement put it anywhere on the
+# straight run, often at the ft_o end, so that the ft_i port drove the whole run. We fix it beside
+# its ft_i pin while the placer runs. It then drives the run to ft_o on M6, and no feedthrough
+# cell sits in the channel beside the action SRAM.
+proc place_feedthrough_buffers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set rows [$block getRows]
+  set row_height [[[lindex $rows 0] getSite] getHeight]
+  set endcap_width 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && [lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] == [$core xMax]} {
+      set endcap_width [expr {max($endcap_width, [[$inst getMaster] getWidth])}]
+    }
+  }
+  set fixed {}
+  foreach bterm [$block getBTerms] {
+    if {![string match ft_o_* [$bterm getName]]} {
+      continue
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "floorplan: [$bterm getName] has no driving cell"
+    }
+    set inst [$driver getInst]
+    set source NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set source [$iterm getNet]
+      }
+    }
+    set inputs [expr {$source eq "NULL" ? {} : [$source getBTerms]}]
+    if {[llength $inputs] != 1 || ![string match ft_i_* [[lindex $inputs 0] getName]]} {
+      error "floorplan: the driver of [$bterm getName] is not fed by an ft_i port"
+    }
+    set pin_box [[lindex [[lindex $inputs 0] getBPins] 0] getBBox]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set row_index [expr {($y - [$core yMin]) / $row_height}]
+    set row [lindex $rows $row_index]
+    if {![info exists used($row_index)]} {
+      set used($row_index) $endcap_width
+    }
+    set width [[$inst getMaster] getWidth]
+    incr used($row_index) $width
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$core xMax] - $used($row_index)}] [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus FIRM
+    lappend fixed $inst
+  }
+  return $fixed
 }

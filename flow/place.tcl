@@ -30,7 +30,12 @@ foreach tie [list $tie_high_cell $tie_low_cell] {
 }
 
 # Global placement
-global_placement -timing_driven -density $place_density
+# Routability mode spreads the cells where the pin slots' nets crowd, beside the SRAMs.
+set preplaced [expr {[llength [info procs place_feedthrough_buffers]] ? [place_feedthrough_buffers] : {}}]
+global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $preplaced {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 write_db $out_dir/4_1_global_place.odb
 
@@ -40,7 +45,16 @@ stitch_scan_chains $scan_band_axis $scan_ports_on_one_edge $out_dir/reports/scan
 estimate_parasitics -placement
 
 # Port buffers and repair
+# The stage's feedthrough outputs get no buffer of their own. The input buffer at ft_i drives the
+# run to ft_o on M6, so that no feedthrough cell crowds the channel beside the action SRAM.
+set unbuffered [get_nets -quiet {ft_o_*}]
+if {[llength $unbuffered]} {
+  set_dont_touch $unbuffered
+}
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+if {[llength $unbuffered]} {
+  unset_dont_touch $unbuffered
+}
 detailed_placement
 estimate_parasitics -placement
 repair_design

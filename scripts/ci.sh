@@ -31,7 +31,7 @@ done
 # The flow runs beside the bench and mutants, which take most of the time
 (
   flow_status=0
-  make -j2 THREADS="$FLOW_THREADS" abstract-mau_stage abstract-mau_hub synth-mau_top > build/ci/flow.log 2>&1 || flow_status=1
+  make -j2 THREADS="$FLOW_THREADS" placed-views-mau_stage placed-views-mau_hub synth-mau_top > build/ci/flow.log 2>&1 || flow_status=1
   echo $flow_status > build/ci/flow.status
 ) &
 flow_pid=$!
@@ -51,7 +51,7 @@ else
   step floorplan_mau_hub scripts/check_floorplan.sh mau_hub
   step early_mau_stage signoff run signoff/mau_stage.toml --early build/mau_stage/4_place.odb --out build/signoff/ci_early_mau_stage
   step early_mau_hub signoff run signoff/mau_hub.toml --early build/mau_hub/4_place.odb --out build/signoff/ci_early_mau_hub
-  step early_mau_top signoff run signoff/mau_top.toml --early build/mau_top/1_synth.v --out build/signoff/ci_early_mau_top
+  step early_mau_top signoff run signoff/mau_top.toml --early build/mau_top/1_synth.v -D views=placed --out build/signoff/ci_early_mau_top
 fi
 
 if [[ $status == 0 ]]; then

@@ -4,8 +4,8 @@ design = "designs/mau_hub.json"
 
 [files]
 synth = "build/mau_hub/1_synth.v"
-odb = "build/mau_hub/6_final.odb"
-gds = "build/mau_hub/6_final.gds"
+odb = "build/mau_hub/final.odb"
+gds = "build/mau_hub/final.gds"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ design = "designs/mau_stage.json"
 
 [files]
 synth = "build/mau_stage/1_synth.v"
-odb = "build/mau_stage/6_final.odb"
-gds = "build/mau_stage/6_final.gds"
+odb = "build/mau_stage/final.odb"
+gds = "build/mau_stage/final.gds"
 
 [[mode]]
 name = "func"
@@ -115,3 +115,11 @@ build = "sh tests/faults/sdc_unmatched.sh"
 command = "scripts/check_place.sh mau_stage"
 says = "constraints naming nothing"
 needs = ["build/mau_stage/4_place.odb"]
+
+# Own scan shift simulation: two chains cross
+[[fault]]
+name = "scan_chains_crossed"
+build = "env FAULT_IN_PLACE=1 openroad -no_init -no_splash -threads 2 -exit tests/faults/scan_chain_swap.tcl"
+command = "scripts/scan_shift.sh mau_stage"
+says = "ends on scan_out[4]"
+needs = ["build/mau_stage/final.odb"]

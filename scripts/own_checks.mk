@@ -1,0 +1,27 @@
+# Targets that signoff doesn't measure, on the final databases and the levels' sign-off runs
+# Included from the Makefile; none of them builds a database.
+
+.PHONY: slvt-share channels ir-sum clock-tree flat-timing own-checks
+
+slvt-share:
+	scripts/slvt_share.sh
+
+channels:
+	scripts/channels.sh
+
+ir-sum:
+	scripts/ir_sum.sh
+
+clock-tree:
+	scripts/clock_tree.sh
+
+flat-timing:
+	THREADS=4 scripts/flat_timing.sh
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	@status=0; \
+	for target in slvt-share channels ir-sum clock-tree flat-timing; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
