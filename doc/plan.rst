@@ -438,6 +438,20 @@ specification's limit of 12 um for plain channels, and the corridor still
 overflows where it passes the middle channel (run top_groute_01). This is
 open.
 
+Die outline
+~~~~~~~~~~~
+
+The partitions at 52% starting utilization are 102.816 x 120.960 um (stage)
+and 141.696 x 120.960 um (hub). The lower row is the widest: a 6 um gap at the
+notch, the hub, a 4 um gap, S3 and the 26 um corridor make 280.5 um, so the
+right half of the 2:1 box is 280.8 um wide (a multiple of two rows) and the
+half height 140.4 um. The outline is therefore an L in a 561.6 x 280.8 um box
+with the lower-left 280.8 x 140.4 um quarter removed, 118,273 um2 of die.
+Because the width decides, the rows leave bands of 13.5 um along the top and
+bottom edges. With a 12 um corridor the same arithmetic gives a box of about
+533 x 267 um (about 106,800 um2) and bands of about 5 um, so the outline will shrink if
+the corridor reaches the limit.
+
 The top's supply is a mesh of 2 um strap pairs every 6 um on M8 and M9, fed
 at bump points on a 50 um grid for each rail, with M7 straps down to its own
 rows and to the partitions' M6 straps. The specification's 3% static drop is
@@ -453,6 +467,20 @@ ahead of clock gates whose flops arrive early, and the port registers stay
 within 30 ps of the mean arrival, as the kit's sign-off asks (run
 partition_groute_01). The top's own tree, balanced against the partitions'
 insertion delay, is not built yet.
+
+Clock arrivals across the levels follow from the hold budgets. At FF a port
+register (scan flop, 25 ps clock to output less the 5% early derate) and its
+BUFx4 port buffer change a partition pin about 33 ps after their clock edge,
+and a plain channel adds under 1 ps. Each partition repairs hold against
+inputs that change 20 ps after its own mean arrival, with the 10 ps hold
+uncertainty inside that figure, so a receiving partition may be clocked at
+most 13 ps after the sending one. We give 10 ps of that to the spread of mean
+flop arrivals across the four stages, the hub and the top's own registers,
+at SS and at FF. The rest covers the 5% derate on the top's branch to each
+partition clock pin, which no partition's own repair sees, so that branch
+may be at most 30 ps long at FF. Skew inside a level has no limit of its
+own, because its slack at sign-off covers it. ``scripts/clock_tree.sh``
+measures these figures.
 
 Port budgets
 ------------

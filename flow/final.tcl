@@ -12,6 +12,22 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 file mkdir $out_dir/reports
 
+# Net names
+# The clock tree step names each delay stage's net after its buffer. In a SPEF a node of such a net
+# (clock_gate_delay_5:8) reads as a pin of the instance, and its parasitics were lost (STA-1652).
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
+# Final files
+# extract_parasitics drops the router's patch wires (the minimum-area patches), so the database and
+# the DEF are written before it.
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+write_db $out_dir/final.odb
+
 # Extraction
 # The kit's extraction rules have one process corner, so both timing corners read the same file.
 define_process_corner -ext_model_index 0 X
@@ -30,7 +46,3 @@ write_clock_arrivals $out_dir/reports/final_clock_arrival.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/final_electrical.txt
 report_design_area
 
-# Final files
-write_def $out_dir/final.def
-write_verilog $out_dir/final.v
-write_db $out_dir/final.odb

@@ -63,12 +63,13 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# Clock tree, global route, detailed route, final files, GDS and abstract
+# Clock tree, global route, detailed route, final files, GDS and abstract, and the ECO round
 define flow_route
-.PHONY: cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1) abstract-$(1) placed-views-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) abstract-$(1) placed-views-$(1)
 cts-$(1): build/$(1)/5_cts.odb
 groute-$(1): build/$(1)/6_groute.odb
 route-$(1): build/$(1)/7_route.odb
+eco-$(1): build/$(1)/8_eco.odb
 final-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
 abstract-$(1): build/$(1)/abstract/$(1).lef
@@ -94,6 +95,13 @@ build/$(1)/7_route.inputs: flow-force build/$(1)/6_groute.odb $(FLOW_COMMON) flo
 
 build/$(1)/7_route.odb: build/$(1)/7_route.inputs
 	$$(call flow_openroad,$(1),flow/route.tcl,7_route)
+
+# The ECO round is not in the chain yet: its detailed route began with 375,000 violations.
+build/$(1)/8_eco.inputs: flow-force build/$(1)/final.odb $(FLOW_COMMON) flow/eco.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
+	$$(flow_stamp)
+
+build/$(1)/8_eco.odb: build/$(1)/8_eco.inputs
+	$$(call flow_openroad,$(1),flow/eco.tcl,8_eco)
 
 build/$(1)/final.inputs: flow-force build/$(1)/7_route.odb $(FLOW_COMMON) flow/final.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	$$(flow_stamp)

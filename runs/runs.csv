@@ -24,3 +24,10 @@ top_place_02,2026-12-21,uncommitted,mau_top,placement,0.034,0.000,0.032,,,466.3,
 top_place_02,2026-12-21,uncommitted,mau_top,global route,-0.135,-0.135,0.032,"M5 9541, M6 12478, M7 7282",,466.3,3546,"core reset to S3 detours; repair at global route stopped by GRT-0232"
 top_ir_01,2026-12-21,uncommitted,mau_top,placement (drop),,,,,,,,"VDD 2.88% / VSS 2.48% at partition nodes, 0.90% / 1.19% on the top's rows; 245 mW vectorless"
 top_place_03,2026-12-21,uncommitted,mau_top,global route,-0.005,-0.005,0.032,"M5 9399, M6 12804, M7 7119",,466.4,3547,"placement repair with 150 ps setup margin: placement +0.153; with the partitions tree paths at zero -0.004 (in_credit)"
+partition_groute_02a,2026-12-21,3297c75 (scripts before),mau_stage,global route,-0.435,-15.578,-0.050,3369,,,,"channel 24 um, routability-driven placement, 20 router iterations; no repair (overflow)"
+partition_groute_02b,2026-12-21,3297c75 (scripts before),mau_stage,global route,-0.470,-13.327,-0.051,947,,,,"ft_o without output port buffers; overflow left in the channel"
+partition_groute_02c,2026-12-21,3297c75 (scripts before),mau_stage,global route,-0.061,-0.111,-0.007,0,,,,"channel 36 um; after repair; worst path ft_i to ft_o through a buffer at the ft_o end"
+partition_groute_02d,2026-12-21,3297c75,mau_stage,global route,-0.069,-0.720,-0.007,4,,,,"feedthrough buffers fixed at ft_i; after repair; worst path flow filter compare"
+partition_groute_02e,2026-12-21,3297c75,mau_hub,global route,-0.187,-3.117,-0.016,121,,,,"routability placement: 55 overflows before repair; incremental route stalled, full re-route after repair; 444 hold buffers"
+partition_route_01,2026-12-21,3297c75 + route and final scripts,mau_stage,detailed route (extracted),-0.064,-3.501,-0.004,0,0,7936,36596,"router 0 violations, 0 antenna nets; hold -4 ps at FF; 142 slew pins over 320 ps at SS; 48 port registers beyond 30 ps of the mean"
+partition_route_01,2026-12-21,3297c75 + route and final scripts,mau_hub,detailed route (extracted),-0.189,-8.184,-0.018,0,0,11876,50780,"router 0 violations, 0 antenna nets; hold -18 ps at FF; 309 slew pins over 320 ps at SS; worst path tag_select QN at 283 ps slew"

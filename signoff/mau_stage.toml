@@ -123,3 +123,29 @@ build = "env FAULT_IN_PLACE=1 openroad -no_init -no_splash -threads 2 -exit test
 command = "scripts/scan_shift.sh mau_stage"
 says = "ends on scan_out[4]"
 needs = ["build/mau_stage/final.odb"]
+
+# Clock-domain crossings of the configuration node (plan, "Clocks, resets and modes")
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.acknowledge_reg", "u_node.request_reg"]
+reason = "request and acknowledge of the configuration handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n_reg"]
+reason = "configuration reset into the clk domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_address[*]_reg", "reg_wdata[*]_reg", "reg_write_reg"]
+reason = "held from the request until the acknowledge returns, and taken in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.response_busy_reg", "u_node.response_error_reg", "u_node.response_rdata[*]_reg"]
+reason = "held from the acknowledge until the next request, and taken in cfg_clk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["stage[*]_reg"]
+reason = "register of the stage_id strap, which the top ties; it changes only while the strap settles after power-up"

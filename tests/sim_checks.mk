@@ -14,5 +14,5 @@ scan-shift-mau_hub: final-mau_hub
 	scripts/scan_shift.sh mau_hub
 
 # The top runs with both partitions' netlists, through all of its scan ports
-scan-shift-mau_top: final-mau_stage final-mau_hub final-mau_top
+scan-shift-mau_top: final-mau_stage final-mau_hub route-mau_top
 	scripts/scan_shift.sh mau_top

@@ -12,25 +12,25 @@ if {[info exists ::env(FAULT_IN_PLACE)]} {
 read_db $source_odb
 set block [ord::get_db_block]
 
-# The SI load of a net, through the port buffers in front of a chain
+# The SI load of a net, searched through the port, hold and repair buffers and inverters in front of it
 proc scan_load {net} {
-  for {set hop 0} {$hop < 10} {incr hop} {
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        return [$iterm getInst]
-      }
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set buffer [$iterm getInst]
+  set frontier [list $net]
+  for {set hop 0} {$hop < 10 && [llength $frontier]} {incr hop} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [$iterm getInst]
+        }
+        if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
     }
-    if {$buffer eq ""} {
-      return ""
-    }
-    set net [[$buffer findITerm Y] getNet]
+    set frontier $next
   }
   return ""
 }

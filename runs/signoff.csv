@@ -1,0 +1,37 @@
+name,figure,value
+mau_hub,bench_ring_write_cycles,5
+mau_hub,bench_stale_return_cycles,4
+mau_hub,bench_throughput_mpps,1000
+mau_hub,bench_workload_from_ns,9840.5
+mau_hub,bench_workload_to_ns,12511.5
+mau_hub,cell_area_um2,8703.17
+mau_hub,core_area_um2,16576.9
+mau_hub,die_area_um2,17139.5
+mau_hub,excepted_endpoints,5828
+mau_hub,exceptions,10
+mau_hub,hold_slack_ns,-0.017861
+mau_hub,max_delays_ns,1
+mau_hub,period_ns,1
+mau_hub,power_mw,23.2365
+mau_hub,setup_slack_ns,-0.188566
+mau_hub,synth_cells,37957
+mau_hub,timed_endpoints,48296
+mau_hub,wire_length_um,599342
+mau_stage,bench_ring_write_cycles,5
+mau_stage,bench_stale_return_cycles,4
+mau_stage,bench_throughput_mpps,1000
+mau_stage,bench_workload_from_ns,9840.5
+mau_stage,bench_workload_to_ns,12511.5
+mau_stage,cell_area_um2,5751.98
+mau_stage,core_area_um2,11957.9
+mau_stage,die_area_um2,12436.6
+mau_stage,excepted_endpoints,4284
+mau_stage,exceptions,10
+mau_stage,hold_slack_ns,-0.003971
+mau_stage,max_delays_ns,1
+mau_stage,period_ns,1
+mau_stage,power_mw,38.2884
+mau_stage,setup_slack_ns,-0.064179
+mau_stage,synth_cells,31983
+mau_stage,timed_endpoints,33278
+mau_stage,wire_length_um,441510
