@@ -552,3 +552,15 @@ port accepts a transfer while the logic behind it is in reset, and a frame
 for a node whose core is in reset is answered busy. Configuration writes
 cross into ``clk`` by a request and acknowledge handshake through two-flop
 synchronizers.
+
+RTL freeze
+----------
+
+The partitions' RTL (``mau_pkg.sv``, ``mau_stage*.sv``, ``mau_hub*.sv``,
+``mau_cfg*.sv`` and the shared wrappers) is frozen at commit 598b8d2, the
+one that landed their first routed databases and sign-off runs. It has not
+changed since the partitions' last synthesis. A later change needs a reason
+from a report, a review finding or a failing test, and goes in as an ECO
+where the frozen database allows it. The top's own RTL (``mau_top*.sv``) is
+not frozen yet, because its reset fan-out is being changed to one reset
+register for each partition.

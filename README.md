@@ -126,5 +126,6 @@ What is open:
 - The 12-bit arrival number wraps after 4,096 new packets, and a
   configuration write to an entry that stays reserved is retried without
   bound. Both are stated in the plan and not covered by a test.
-- The partitions' RTL has not changed since the start of routing; the top's
-  RTL is not frozen, because its reset fan-out is being changed.
+- RTL freeze is declared for the partitions at commit 598b8d2 (plan, "RTL
+  freeze"). The top's RTL is not frozen, because its reset fan-out is being
+  changed to one register for each partition.
