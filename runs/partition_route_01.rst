@@ -61,8 +61,13 @@ buffers and 93 hold buffers. Its detailed route then started with 660,000
 violations. Removing the routed wires of every net whose pins changed or
 moved (4,037 nets in the stage, 5,652 in the hub) did not help: the stage's
 first iteration still stood at 375,000 violations half way, and both runs
-were stopped. The cause was not found in this run, so the ECO round is not
-in the make chain, and the final files come from the detailed route.
+were stopped. Those runs extracted the database in the same session, which
+drops the router's patch wires (see signoff_01). A third run on the stage
+started from the final database, which keeps its patches, and read the final
+SPEF instead. It made the same repair and began its detailed route with no
+violations, but ended the first iteration at 71,857 (the full route had
+16,991 there), and it was stopped. The cause was not found, so the ECO round
+is not in the make chain, and the final files come from the detailed route.
 
 GDS
 ---

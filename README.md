@@ -37,7 +37,7 @@ figures from the scripts of commit FIGCOMMIT.
 | starting utilization per partition | 52% | 51.8% (stage), 51.8% (hub) | own floorplan check | met |
 | SLVT share | at most 28% of cells | 4.4% over the assembly (clock-tree databases) | own `slvt_share.sh` | met before routing |
 | plain channels | at most 12 um | corner channel 22.0 um, right corridor 26.0 um, top and bottom bands 13.5 and 13.6 um | own `channels.sh`, top_groute_01 | missed |
-| scan chains | at most 300 flops, one domain | 28 chains, longest 273 (stage); 41, longest 279 (hub); 157 at the top, every chain shifted through in simulation | own `scan_shift.sh` | met on the placed levels |
+| scan chains | at most 300 flops, one domain | 28 chains, longest 273 (stage); 41, longest 279 (hub); every chain shifted through in simulation on the routed partitions, and all 157 on the placed assembly | own `scan_shift.sh` | met |
 | static IR drop per rail | at most 3% (1.0% each partition, 2.0% top) | signoff: stage 1.06% VDD; hub within 1.0%; own estimate summed over the levels 3.96% VDD, 4.11% VSS | signoff runs, own `ir_sum.sh` | missed |
 | clock arrival across levels | 10 ps between levels (plan, "Clocking") | hub flops arrive 51 ps after the stage's at FF; top tree not balanced yet | own `clock_tree.sh` | missed |
 | four-state reset | no control output unknown after reset | 30 of 30 signals known in all samples | own `four_state.sh` | met |
