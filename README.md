@@ -16,7 +16,8 @@ violation, extracted and streamed to GDS, and each has had a full `signoff
 run` in both modes (`func`, `shift`); neither passes, and every miss stands in
 `signoff/pending` with its figure. The top level is placed, has a clock tree
 and routes globally without overflow on the partitions' earlier views, but it
-has no routed database, GDS or full sign-off run in this landing. The
+has no routed database, GDS or full sign-off run in this landing. CI fails
+on one own floorplan check of the stage (open items below). The
 figures below come from the runs named in each row (`runs/runs.csv`,
 `runs/*.rst`, `runs/signoff_*.txt`); the partitions' route and sign-off
 figures from the scripts of commit FIGCOMMIT.
@@ -75,7 +76,7 @@ ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`.
 
 ## Build and test
 
-    make ci        # the test command, run by CI (about 15 minutes on 15 cores)
+    make ci        # the test command, run by CI (about 18 minutes on 15 cores)
     make           # both partitions to GDS and their views, the top through placement
     make views     # every level's hand-off views in build/handoff (needs the top's route, not in this landing)
     make signoff   # views, then signoff on every level and the own checks
@@ -94,7 +95,7 @@ Each is also in `signoff/pending`, with its figure.
 What is closed: the specification and interface (`doc/`), the review table,
 both Murphi models, the reference model and bench (12 runs), coverage and
 mutants at the top, the four-state and scan shift simulations, both
-partitions routed without a router, routing-rule, DRC or LVS error, and CI.
+partitions routed without a router, routing-rule, DRC or LVS error, and CI's other steps.
 
 What is open:
 
@@ -109,6 +110,11 @@ What is open:
   clock arrival (50 ps allowed), and both partitions have a few clock pins at
   68 to 70 ps of slew at TT (60 ps allowed).
 - The stage's own grid drops 1.06% on VDD against its 1.0% share.
+- CI fails on the own floorplan check of the stage: since the action SRAM
+  moved to 36 um from the left edge, the top bank's connected cells lie 83 in
+  front of its west-facing pins and 85 behind (49%, more than 50% asked). The
+  bank's orientation or place must change, which means a new run of the
+  stage from the floorplan.
 - The hub's own mutant draw catches 22 of 30 (85% needed): the bench does not
   observe flow tags, the key select or the memory-write readback.
 - The top is placed and has a clock tree, but it has no routed database, GDS
