@@ -17,10 +17,11 @@ run` in both modes (`func`, `shift`); neither passes, and every miss stands in
 `signoff/pending` with its figure. The top level is placed, has a clock tree
 and routes globally without overflow on the partitions' earlier views, but it
 has no routed database, GDS or full sign-off run in this landing. CI fails
-on one own floorplan check of the stage (open items below). The
-figures below come from the runs named in each row (`runs/runs.csv`,
-`runs/*.rst`, `runs/signoff_*.txt`); the partitions' route and sign-off
-figures from the scripts of commit FIGCOMMIT.
+on one own floorplan check of the stage (open items below). The figures below come from the runs named in each row (`runs/runs.csv`,
+`runs/*.rst`, `runs/signoff_*.txt`). The partitions' route and sign-off
+figures come from the flow scripts of commit 598b8d2. The pending list, the
+hub's `[[crossing]]` and `[[allow]]` entries and the scan fault's tracer
+changed after those runs (run signoff_01).
 
 ## Targets and results
 
