@@ -5,12 +5,12 @@ TOP_THREADS ?= 4
 TOP_CORNERS := SS FF TT
 
 # Partition abstracts
-# The partitions' own flow writes, from the placed database, the LEF and one
-# timing view a corner (abstract-mau_stage, abstract-mau_hub).
+# The partitions' own flow writes, from the routed database after its tree, the
+# LEF and one timing view a corner (abstract-mau_stage, abstract-mau_hub).
 STAGE_PLACED ?= build/mau_stage/4_place.odb
 HUB_PLACED ?= build/mau_hub/4_place.odb
-STAGE_VIEWS ?= build/mau_stage
-HUB_VIEWS ?= build/mau_hub
+STAGE_VIEWS ?= build/mau_stage/abstract
+HUB_VIEWS ?= build/mau_hub/abstract
 STAGE_LEF ?= $(STAGE_VIEWS)/mau_stage.lef
 HUB_LEF ?= $(HUB_VIEWS)/mau_hub.lef
 TOP_POWER := $(TOP_BUILD)/power
@@ -41,7 +41,8 @@ define top_image
 	  $(TOP_OPENROAD) flow/top_image.tcl > $(TOP_BUILD)/logs/image.log 2>&1 || (tail -20 $(TOP_BUILD)/logs/image.log; exit 1)
 endef
 
-.PHONY: top-force synth-mau_top views-mau_top floorplan-mau_top pdn-mau_top place-mau_top groute-mau_top ir-mau_top
+.PHONY: top-force synth-mau_top views-mau_top floorplan-mau_top pdn-mau_top place-mau_top cts-mau_top groute-mau_top \
+  route-mau_top gds-mau_top ir-mau_top
 top-force:
 
 # Synthesis
@@ -97,7 +98,7 @@ pdn-mau_top: $(TOP_BUILD)/3_pdn.odb
 
 # Placement
 $(TOP_BUILD)/4_place.stamp: $(TOP_BUILD)/3_pdn.odb constraints/mau_top.func.sdc $(STAGE_VIEWS)/mau_stage_SS.lib \
-    $(HUB_VIEWS)/mau_hub_SS.lib flow/top_place.tcl flow/top_scan.tcl flow/platform.tcl top-force
+    $(HUB_VIEWS)/mau_hub_SS.lib flow/top_place.tcl flow/top_scan.tcl flow/top_common.tcl flow/platform.tcl top-force
 	$(top_stamp)
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.stamp
@@ -106,14 +107,62 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.stamp
 
 place-mau_top: $(TOP_BUILD)/4_place.odb
 
-# Global route, for channel and corridor congestion
-$(TOP_BUILD)/5_groute.stamp: $(TOP_BUILD)/4_place.odb $(STAGE_VIEWS)/mau_stage_SS.lib $(HUB_VIEWS)/mau_hub_SS.lib flow/top_groute.tcl flow/platform.tcl top-force
+# Clock tree
+TOP_TREE_VIEWS = $(foreach corner,SS FF,$(STAGE_VIEWS)/mau_stage_$(corner).lib $(HUB_VIEWS)/mau_hub_$(corner).lib)
+
+$(TOP_BUILD)/5_cts.stamp: $(TOP_BUILD)/4_place.odb constraints/mau_top.func.sdc $(TOP_TREE_VIEWS) \
+    flow/top_cts.tcl flow/top_common.tcl flow/platform.tcl top-force
 	$(top_stamp)
 
-$(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/5_groute.stamp
-	$(call top_run,$(TOP_OPENROAD) flow/top_groute.tcl,5_groute)
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.stamp
+	$(call top_run,$(TOP_OPENROAD) flow/top_cts.tcl,5_cts)
+	$(call top_image,$@,$(TOP_BUILD)/5_cts.png,0)
 
-groute-mau_top: $(TOP_BUILD)/5_groute.odb
+cts-mau_top: $(TOP_BUILD)/5_cts.odb
+
+# Global route with repair; the congestion picture comes from the routing session
+$(TOP_BUILD)/6_groute.stamp: $(TOP_BUILD)/5_cts.odb constraints/mau_top.func.sdc $(TOP_TREE_VIEWS) \
+    flow/top_groute.tcl flow/top_common.tcl flow/platform.tcl top-force
+	$(top_stamp)
+
+$(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/6_groute.stamp
+	$(call top_run,$(TOP_OPENROAD) flow/top_groute.tcl,6_groute)
+
+groute-mau_top: $(TOP_BUILD)/6_groute.odb
+
+# Detailed route, antennas, filler cells
+$(TOP_BUILD)/7_route.stamp: $(TOP_BUILD)/6_groute.odb constraints/mau_top.func.sdc $(STAGE_VIEWS)/mau_stage_SS.lib \
+    $(HUB_VIEWS)/mau_hub_SS.lib flow/top_route.tcl flow/platform.tcl top-force
+	$(top_stamp)
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
+	$(call top_run,$(TOP_OPENROAD) flow/top_route.tcl,7_route)
+
+# Final database, DEF and netlist, then extraction and timing
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/7_route.odb constraints/mau_top.func.sdc $(TOP_TREE_VIEWS) \
+    flow/top_final.tcl flow/top_common.tcl flow/platform.tcl top-force
+	$(top_stamp)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
+	$(call top_run,$(TOP_OPENROAD) flow/top_final.tcl,final)
+	$(call top_image,$@,$(TOP_BUILD)/final.png,0)
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb ;
+
+route-mau_top: $(TOP_BUILD)/final.odb
+
+# GDS, streamed with KLayout from the final DEF, merged with the partitions' GDS
+STAGE_GDS ?= build/mau_stage/final.gds
+HUB_GDS ?= build/mau_hub/final.gds
+
+$(TOP_BUILD)/gds.stamp: $(TOP_BUILD)/final.def $(STAGE_GDS) $(HUB_GDS) $(STAGE_LEF) $(HUB_LEF) \
+    flow/top_gds.tcl flow/platform.tcl top-force
+	$(top_stamp)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
+	$(call top_run,tclsh flow/top_gds.tcl $(TOP_BUILD)/final.def $@ $(STAGE_GDS) $(HUB_GDS),final_gds)
+
+gds-mau_top: $(TOP_BUILD)/final.gds
 
 # Static drop of the top's grid
 $(TOP_BUILD)/4_place.ir.stamp: $(TOP_BUILD)/4_place.odb $(STAGE_VIEWS)/mau_stage_TT.lib $(HUB_VIEWS)/mau_hub_TT.lib \

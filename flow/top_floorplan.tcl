@@ -339,10 +339,10 @@ proc scan_ports_of {inst direction} {
 place_facing [concat [ports_named in_phv_*] [ports_named in_credit]] $notch_x 1
 place_facing [ports_named out_phv_*] $width -1
 
-# Configuration ring, clocks and resets on the top edge
+# Configuration ring and resets on the top edge
 # The ring enters above the top's region, where the head node sits, and leaves
 # above the corner channel, next to the hub's ring output and the tail register.
-set own_ports [concat [ports_named cfg_in_*] [ports_named rst_n] [ports_named cfg_rst_n] [ports_named cfg_clk] [ports_named scan_en]]
+set own_ports [concat [ports_named cfg_in_*] [ports_named rst_n] [ports_named cfg_rst_n] [ports_named scan_en]]
 set own_scan {}
 foreach port [concat [ports_named scan_in*] [ports_named scan_out*]] {
   if {[scan_pin_of $port] eq ""} {
@@ -350,7 +350,7 @@ foreach port [concat [ports_named scan_in*] [ports_named scan_out*]] {
   }
 }
 place_along [concat $own_ports $own_scan [scan_ports_of [dict get $stages 0] in]] $height -1 0 $s0_x0
-place_along [concat [scan_ports_of [dict get $stages 0] out] [ports_named clk] [ports_named cfg_out_*] [scan_ports_of [dict get $stages 1] in]] $height -1 $s0_x1 $s1_x0
+place_along [concat [scan_ports_of [dict get $stages 0] out] [ports_named cfg_out_*] [scan_ports_of [dict get $stages 1] in]] $height -1 $s0_x1 $s1_x0
 place_along [concat [scan_ports_of [dict get $stages 1] out] [scan_ports_of [dict get $stages 2] in]] $height -1 $s1_x1 $s2_x0
 place_along [scan_ports_of [dict get $stages 2] out] $height -1 $s2_x1 $width
 
@@ -361,6 +361,59 @@ place_along [scan_ports_of [dict get $stages 2] out] $height -1 $s2_x1 $width
 place_along [concat [scan_ports_of $hub in] [scan_ports_of $hub out]] $notch_y 1 $s0_x0 $notch_x
 place_along [scan_ports_of [dict get $stages 3] out] 0 1 $hub_x1 $s3_x0
 place_along [scan_ports_of [dict get $stages 3] in] 0 1 $s3_x1 $width
+
+# Clocks on the top edge
+# The longest feed from a clock port to a partition clock pin sets the insertion delay that every
+# other branch of the tree is delayed to. Each clock port therefore takes the free M5 track of the
+# top edge with the shortest worst run to its partitions' clock pins, counted in x and y.
+set taken {}
+foreach port [$block getBTerms] {
+  foreach bpin [$port getBPins] {
+    set box [$bpin getBBox]
+    if {[um [$box yMax]] >= $height - 0.001} {
+      lappend taken [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+}
+set m5_width [um [[[$db getTech] findLayer M5] getWidth]]
+foreach clock_port [concat [ports_named clk] [ports_named cfg_clk]] {
+  set sinks {}
+  foreach iterm [[$clock_port getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      lappend sinks [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  if {![llength $sinks]} {
+    error "[$clock_port getName] reaches no partition clock pin"
+  }
+  set best ""
+  foreach x [track_list M5 1.0 [expr {$width - 1.0}] 0] {
+    set clear 1
+    foreach other $taken {
+      if {abs($other - $x) < 0.1} {
+        set clear 0
+        break
+      }
+    }
+    if {!$clear} {
+      continue
+    }
+    set worst 0.0
+    foreach sink $sinks {
+      lassign $sink sink_x sink_y
+      set worst [expr {max($worst, abs($sink_x - $x) + $height - $sink_y)}]
+    }
+    if {$best eq "" || $worst < [lindex $best 1] - 1e-6} {
+      set best [list $x $worst]
+    }
+  }
+  lassign $best x worst
+  place_pin -pin_name [$clock_port getName] -layer M5 -location [list $x [expr {$height - $pin_length / 2}]] \
+    -pin_size [list $m5_width $pin_length]
+  lappend taken $x
+  puts [format "%s at x %.3f um, worst run %.1f um to a partition clock pin" [$clock_port getName] $x $worst]
+}
 
 set unplaced {}
 foreach port [$block getBTerms] {

@@ -1,18 +1,25 @@
-# mau_top global route, to judge the channels and corridors
+# mau_top global route: channel and corridor congestion, repair on global-route parasitics
 
 source flow/platform.tcl
+source flow/top_common.tcl
 set build_dir $::env(TOP_BUILD)
 set_thread_count $::env(THREADS)
 
-read_libraries $slow_corner
-read_liberty -corner $slow_corner $::env(STAGE_VIEWS)/mau_stage_$slow_corner.lib
-read_liberty -corner $slow_corner $::env(HUB_VIEWS)/mau_hub_$slow_corner.lib
-read_db $build_dir/4_place.odb
+read_libraries [list $slow_corner $fast_corner]
+foreach corner [list $slow_corner $fast_corner] {
+  read_liberty -corner $corner $::env(STAGE_VIEWS)/mau_stage_$corner.lib
+  read_liberty -corner $corner $::env(HUB_VIEWS)/mau_hub_$corner.lib
+}
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
 read_sdc constraints/mau_top.func.sdc
+unset_case_analysis [get_ports scan_en]
 set_parasitic_estimates
+set_routing_layers -signal $signal_layers(top) -clock $clock_layers(top)
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
 
 # Routing resources
-set_routing_layers -signal $signal_layers(top) -clock $clock_layers(top)
 set_global_routing_layer_adjustment M2-M7 0.2
 
 # No signal M7 over the partitions
@@ -20,7 +27,7 @@ set_global_routing_layer_adjustment M2-M7 0.2
 # partitions' pins are on M4 and M6 at their edges, so every such route needs a
 # horizontal jog that no layer can take. The router is kept off M7 there, and
 # M7 over the partitions carries only the supply straps.
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
@@ -28,10 +35,56 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-global_route -congestion_iterations 10 -congestion_report_file $build_dir/5_groute.congestion.rpt -allow_congestion -verbose
+# Clock rules
+# Under overflow the router takes a clock net's non-default rule off and starts its iterations
+# again, one net at a time, so the clock nets route on default rules from the start, as in the
+# partitions.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
-# Wires in the notch
-set block [ord::get_db_block]
+# Congestion per layer, from the router's final table
+proc write_overflow {log file} {
+  set table {}
+  set inside 0
+  foreach line [split $log "\n"] {
+    if {[string match "*GRT-0096*" $line]} {
+      set inside 1
+      set table {}
+    } elseif {$inside && [regexp {^(Layer|-+$|M[0-9]|Total)} $line]} {
+      lappend table $line
+      if {[string match Total* $line]} {
+        set inside 0
+      }
+    }
+  }
+  if {![llength $table] || ![string match Total* [lindex $table end]]} {
+    error "groute: no congestion table in the router's output"
+  }
+  set channel [open $file w]
+  puts $channel [join $table "\n"]
+  close $channel
+  if {![regexp {([0-9]+)\s*$} [lindex $table end] -> overflow]} {
+    error "groute: no total overflow in [lindex $table end]"
+  }
+  return $overflow
+}
+
+tee -variable route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $build_dir/6_groute.congestion.rpt]
+set overflow [write_overflow $route_log $build_dir/6_groute.overflow]
+puts "groute: total overflow $overflow"
+
+# Congestion picture
+# Rendered here, because the router's usage and capacity live only in this session.
+gui::set_heatmap Routing ShowLegend 1
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {{Heat Maps/Routing Congestion} true} $build_dir/6_groute.congestion.png
+
+# Notch
 set die [$block getDieArea]
 set notch_x [expr {[$die xMax] / 2}]
 set notch_y [expr {[$die yMax] / 2}]
@@ -44,15 +97,46 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "route guides inside the notch: $intruders"
+puts "groute: route guides inside the notch: $intruders"
+if {$intruders} {
+  error "groute: $intruders route guides inside the notch"
+}
 
 # Timing on global-route parasitics
 estimate_parasitics -global_routing
-set report_file $build_dir/5_groute.timing
-report_worst_slack -max > $report_file
-report_tns >> $report_file
-report_worst_slack -min >> $report_file
-report_checks -path_delay max -sort_by_slack -group_path_count 12 -endpoint_path_count 1 -fields {fanout cap slew} >> $report_file
-report_checks -path_delay min -sort_by_slack -group_path_count 4 -endpoint_path_count 1 >> $report_file
+write_top_slack $build_dir/6_groute.slack_before
 
-write_db $build_dir/5_groute.odb
+# Repair on global-route parasitics
+# Only a route without overflow gives wires worth repairing against. The placer legalizes the new
+# cells inside an incremental route, so that only the nets it touched are routed again.
+if {$overflow == 0} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/6_groute.congestion_design.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 50
+  set_dont_use $dont_use_cells
+  global_route -start_incremental
+  detailed_placement
+  tee -variable route_log [list global_route -end_incremental -verbose \
+    -congestion_report_file $build_dir/6_groute.congestion_timing.rpt]
+  set overflow [write_overflow $route_log $build_dir/6_groute.overflow]
+  puts "groute: total overflow after repair $overflow"
+  estimate_parasitics -global_routing
+} else {
+  puts "groute: no repair, the route overflows"
+}
+
+# Reports
+write_top_slack $build_dir/6_groute.slack
+write_top_paths $build_dir/6_groute.timing
+
+# Antennas
+# The kit has no diode cell, so nothing is repaired here. check_antennas reads
+# routed wires and runs after detailed routing.
+
+global_connect
+write_db $build_dir/6_groute.odb

@@ -2,6 +2,7 @@
 
 source flow/platform.tcl
 source flow/top_scan.tcl
+source flow/top_common.tcl
 set build_dir $::env(TOP_BUILD)
 set_thread_count $::env(THREADS)
 
@@ -31,6 +32,36 @@ foreach tie [list $tie_high_cell $tie_low_cell] {
 # serve, so the target density is that of a partition rather than an even
 # spread over the channels.
 global_placement -timing_driven -routability_driven -density 0.6 -skip_io
+
+# Partition reset registers
+# Each partition's rst_n pin has a register of its own. It goes next to the pin with the inverter
+# behind its QN, so the long run is the one into the register, from the first reset stage, and
+# the register's own path to the pin is a few microns.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set chain [partition_reset_chain $inst]
+  set pin [$inst findITerm rst_n]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set outline [$inst getBBox]
+  set step [ord::microns_to_dbu 2.0]
+  set edges [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
+  switch [lindex [lsort -integer -indices $edges] 0] {
+    0 { set x [expr {[$outline xMin] - $step}] }
+    1 { set x [expr {[$outline xMax] + $step}] }
+    2 { set y [expr {[$outline yMin] - $step}] }
+    3 { set y [expr {[$outline yMax] + $step}] }
+  }
+  foreach cell $chain {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  puts "reset: [[lindex $chain end] getName] next to [$inst getName]/rst_n"
+}
 
 # Scan chains of the top's own flops, on the last four scan ports
 stitch_top_chains 4 $build_dir/4_place.scan

@@ -17,6 +17,12 @@ set rtl_files [lsort [glob rtl/mau_*.sv]]
 read_slang --ignore-assertions --top mau_top --blackboxed-module mau_stage --blackboxed-module mau_hub {*}$rtl_files
 hierarchy -check -top mau_top
 
+# Reset registers
+# The partitions' reset registers load the same value as core_rst_n, and the merge of equal cells
+# would make one register of them again, so the registers of the reset pipelines are kept.
+yosys proc
+yosys setattr -set keep 1 {t:$dff} {n:*u_reset.*} %i
+
 # The partition instances carry their modules' default parameters, which the
 # abstracts don't have and OpenROAD's netlist reader refuses.
 set partition_cells [tee -q -s result.string dump t:mau_stage t:mau_hub]

@@ -26,6 +26,7 @@ module mau_top
   localparam int TOP_SCAN_FIRST = HUB_SCAN_FIRST + HUB_SCAN_CHAINS;
 
   logic core_rst_n;
+  logic [STAGE_COUNT:0] partition_rst_n;
   logic credit_enable;
   logic hub_credit;
   logic ring_head_rst_n;
@@ -62,6 +63,7 @@ module mau_top
     .rst_n(rst_n),
     .cfg_rst_n(cfg_rst_n),
     .core_rst_n(core_rst_n),
+    .partition_rst_n(partition_rst_n),
     .credit_enable(credit_enable),
     .ring_head_rst_n(ring_head_rst_n),
     .ring_rst_n(ring_rst_n)
@@ -102,7 +104,7 @@ module mau_top
   mau_stage u_stage0 (
     .clk(clk),
     .cfg_clk(cfg_clk),
-    .rst_n(core_rst_n),
+    .rst_n(partition_rst_n[0]),
     .cfg_rst_n(ring_rst_n),
     .stage_id(2'd0),
     .phv_i_valid(station_valid),
@@ -131,7 +133,7 @@ module mau_top
   mau_stage u_stage1 (
     .clk(clk),
     .cfg_clk(cfg_clk),
-    .rst_n(core_rst_n),
+    .rst_n(partition_rst_n[1]),
     .cfg_rst_n(ring_rst_n),
     .stage_id(2'd1),
     .phv_i_valid(phv_valid[0]),
@@ -160,7 +162,7 @@ module mau_top
   mau_stage u_stage2 (
     .clk(clk),
     .cfg_clk(cfg_clk),
-    .rst_n(core_rst_n),
+    .rst_n(partition_rst_n[2]),
     .cfg_rst_n(ring_rst_n),
     .stage_id(2'd2),
     .phv_i_valid(phv_valid[1]),
@@ -189,7 +191,7 @@ module mau_top
   mau_stage u_stage3 (
     .clk(clk),
     .cfg_clk(cfg_clk),
-    .rst_n(core_rst_n),
+    .rst_n(partition_rst_n[3]),
     .cfg_rst_n(ring_rst_n),
     .stage_id(2'd3),
     .phv_i_valid(phv_valid[2]),
@@ -220,7 +222,7 @@ module mau_top
   mau_hub u_hub (
     .clk(clk),
     .cfg_clk(cfg_clk),
-    .rst_n(core_rst_n),
+    .rst_n(partition_rst_n[STAGE_COUNT]),
     .cfg_rst_n(ring_rst_n),
     .in_valid(in_phv_valid),
     .in_data(in_phv_data),

@@ -31,3 +31,4 @@ partition_groute_02d,2026-12-21,3297c75,mau_stage,global route,-0.069,-0.720,-0.
 partition_groute_02e,2026-12-21,3297c75,mau_hub,global route,-0.187,-3.117,-0.016,121,,,,"routability placement: 55 overflows before repair; incremental route stalled, full re-route after repair; 444 hold buffers"
 partition_route_01,2026-12-21,3297c75 + route and final scripts,mau_stage,detailed route (extracted),-0.064,-3.501,-0.004,0,0,7936,36596,"router 0 violations, 0 antenna nets; hold -4 ps at FF; 142 slew pins over 320 ps at SS; 48 port registers beyond 30 ps of the mean"
 partition_route_01,2026-12-21,3297c75 + route and final scripts,mau_hub,detailed route (extracted),-0.189,-8.184,-0.018,0,0,11876,50780,"router 0 violations, 0 antenna nets; hold -18 ps at FF; 309 slew pins over 320 ps at SS; worst path tag_select QN at 283 ps slew"
+top_route_01,2026-12-21,see commit,mau_top,detailed route (extracted),0.037,0.000,-0.020,0,0,,,"router 0 violations, 0 antenna nets; own flow timing on the routed partitions' views: hold -1.5 ps at SS, -20.1 ps at FF (TNS -0.396 ns); no GDS or signoff run yet"

@@ -1,0 +1,165 @@
+# Procedures shared by the top's steps from placement on
+
+# Worst and total slack at both corners, in ps, one figure a line
+proc write_top_slack {file} {
+  global slow_corner fast_corner
+  set lines {}
+  foreach corner [list $slow_corner $fast_corner] {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "setup_wns_ps_%s %.1f" $corner [expr {[sta::worst_slack_scene $corner max] * 1e12}]]
+    lappend lines [format "setup_tns_ps_%s %.1f" $corner [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
+    lappend lines [format "hold_wns_ps_%s %.1f" $corner [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
+    lappend lines [format "hold_tns_ps_%s %.1f" $corner [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+  set channel [open $file w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  puts [join $lines "\n"]
+}
+
+# Setup paths at the slow corner, hold paths at the fast one, electrical limits and area
+proc write_top_paths {file} {
+  global slow_corner fast_corner
+  report_checks -path_delay max -scenes $slow_corner -group_path_count 12 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {fanout cap slew} > $file
+  report_checks -path_delay min -scenes $fast_corner -group_path_count 12 -endpoint_path_count 1 \
+    -format full_clock_expanded >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  tee -append -quiet -file $file {report_design_area}
+}
+
+# Partition insertion delay
+# The timing view gives each clock pin the partition's own tree as max_clock_tree_path, and its
+# rise value at the slow corner is the figure we balance against. It is not the mean of the
+# partition's flops: the routed stage reads 255 ps against a mean of 257 ps, the routed hub 431 ps
+# against 351 ps, near its latest port register.
+proc view_insertion {file pin} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "clock tree: $file is not in ps"
+  }
+  set at [string first "pin(\"$pin\")" $text]
+  if {$at < 0} {
+    error "clock tree: $file has no pin $pin"
+  }
+  set at [string first "max_clock_tree_path" $text $at]
+  if {$at < 0 || ![regexp -start $at {values\("([-0-9.eE]+)"\)} $text -> value]} {
+    error "clock tree: $file gives $pin no max_clock_tree_path"
+  }
+  return [expr {$value * 1e-12}]
+}
+
+proc view_file {inst corner} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "mau_hub"} {
+    return $::env(HUB_VIEWS)/mau_hub_$corner.lib
+  }
+  return $::env(STAGE_VIEWS)/${master}_$corner.lib
+}
+
+# Clock arrivals
+# Both are midway between early and late, as the port budgets count them.
+proc top_flop_means {} {
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set sums {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend sums $corner $time
+      }
+    }
+    dict for {corner times} $sums {
+      dict set means $clock $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $means
+}
+
+proc pin_arrival {pin_name clock corner} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $arrivals $clock $corner]} {
+    error "clock tree: no $clock arrival at $pin_name"
+  }
+  return [dict get $arrivals $clock $corner]
+}
+
+# Clock report: the top's registers and every partition clock pin, at both corners. A partition's
+# flops arrive at its pin's arrival plus the insertion that its view gives.
+proc write_clock_report {file} {
+  global slow_corner fast_corner
+  sta::worst_slack_cmd max
+  set lines {}
+  set means [top_flop_means]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    foreach corner [list $slow_corner $fast_corner] {
+      set times {}
+      dict for {pin corners} $pins {
+        lappend times [dict get $corners $corner]
+      }
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      lappend lines [format "flops %s %s count %d insertion_min_ps %.1f mean_ps %.1f max_ps %.1f skew_ps %.1f" \
+        $clock $corner [llength $times] [expr {$low * 1e12}] [expr {[dict get $means $clock $corner] * 1e12}] \
+        [expr {$high * 1e12}] [expr {($high - $low) * 1e12}]]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [lindex [get_pins -quiet $pin_name] 0]
+      if {$pin eq "" || ![sta::is_clock $pin]} {
+        continue
+      }
+      foreach clock [dict keys $means] {
+        foreach corner [list $slow_corner $fast_corner] {
+          if {[catch {pin_arrival $pin_name $clock $corner} arrival]} {
+            continue
+          }
+          set insertion [view_insertion [view_file $inst $corner] [[$iterm getMTerm] getName]]
+          lappend lines [format "partition %s %s %s pin_ps %.1f view_insertion_ps %.1f flops_ps %.1f from_top_mean_ps %+.1f" \
+            $pin_name $clock $corner [expr {$arrival * 1e12}] [expr {$insertion * 1e12}] \
+            [expr {($arrival + $insertion) * 1e12}] [expr {($arrival + $insertion - [dict get $means $clock $corner]) * 1e12}]]
+        }
+      }
+    }
+  }
+  set channel [open $file w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  puts [join $lines "\n"]
+}
+
+# The register that drives a partition's rst_n pin, with the inverters or buffers between them.
+# The pin must be the only load of its net, so that the register serves this pin alone; the
+# register's own output also carries its scan chain.
+proc partition_reset_chain {inst} {
+  set pin [$inst findITerm rst_n]
+  if {$pin eq "NULL"} {
+    error "[$inst getName] has no rst_n pin"
+  }
+  set net [$pin getNet]
+  if {[llength [$net getITerms]] != 2} {
+    error "[$inst getName]/rst_n: [$net getName] has [expr {[llength [$net getITerms]] - 1}] loads, not one"
+  }
+  set chain {}
+  while {$net ne "NULL" && [llength $chain] < 4} {
+    set driver [[$net getFirstOutput] getInst]
+    lappend chain $driver
+    if {[[$driver getMaster] isSequential]} {
+      return $chain
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  error "[$inst getName]/rst_n is not driven by a register of its own"
+}

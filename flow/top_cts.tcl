@@ -1,0 +1,447 @@
+# mau_top clock tree: the top's registers on their own tree, each partition clock pin on a feed
+# balanced against the partition's insertion delay, then setup and hold repair at SS and FF
+
+source flow/platform.tcl
+source flow/top_common.tcl
+set build_dir $::env(TOP_BUILD)
+set_thread_count $::env(THREADS)
+
+read_libraries [list $slow_corner $fast_corner]
+foreach corner [list $slow_corner $fast_corner] {
+  read_liberty -corner $corner $::env(STAGE_VIEWS)/mau_stage_$corner.lib
+  read_liberty -corner $corner $::env(HUB_VIEWS)/mau_hub_$corner.lib
+}
+read_db $build_dir/4_place.odb
+read_sdc constraints/mau_top.func.sdc
+set_parasitic_estimates
+set_routing_layers -signal $signal_layers(top) -clock $clock_layers(top)
+set_dont_use $dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set buffer_master [$db findMaster BUFx12$cell_suffix]
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+# Partition clock pins off the tree
+# The tree builder would put the partitions on a macro tree of their own. We build the top's
+# register tree alone and give each partition clock pin a feed of its own from the clock port. The
+# partitions' reset registers stand next to the partitions' pins, far from the other registers of
+# the top, and take feeds of their own too.
+set clock_ports {}
+set partition_pins {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set port_name [get_name [lindex [get_property $clock sources] 0]]
+  set port_net [[$block findBTerm $port_name] getNet]
+  dict set clock_ports $clock_name [list $port_name $port_net]
+  foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend partition_pins $clock_name $iterm
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set register [lindex [partition_reset_chain $inst] end]
+    set clock_pin [$register findITerm CLK]
+    set found 0
+    dict for {clock_name port} $clock_ports {
+      if {[$clock_pin getNet] eq [lindex $port 1]} {
+        dict lappend partition_pins $clock_name $clock_pin
+        set found 1
+      }
+    }
+    if {!$found} {
+      error "clock tree: [$register getName] is not clocked straight from a clock port"
+    }
+  }
+}
+dict for {clock_name pins} $partition_pins {
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  puts "clock tree: [llength $pins] partition and reset register clock pins of $clock_name held off the tree"
+}
+
+# Register tree of the top
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list [list BUFx12$cell_suffix] \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 -balance_levels
+repair_clock_nets
+detailed_placement
+
+# Chains of clock buffers
+# One BUFx12 at each point, in series from the upstream net, with the loads moved to the last one.
+# A net never takes its buffer's name, because SPEF readers then take its nodes for the buffer's pins.
+set chain_count 0
+proc insert_chain {prefix upstream loads points} {
+  global block buffer_master chain_count
+  set width [$buffer_master getWidth]
+  set height [$buffer_master getHeight]
+  set made {}
+  set net $upstream
+  foreach point $points {
+    lassign $point x y
+    set name "${prefix}_$chain_count"
+    incr chain_count
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {[ord::microns_to_dbu $x] - $width / 2}] [expr {[ord::microns_to_dbu $y] - $height / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend made $buffer
+    set net $output
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return $made
+}
+
+proc remove_stage {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# Free grid of the channels
+# A grid cell is free where the top has rows, so a feed runs where its buffers can stand: through
+# the channels, the corridor and the top's region, never over a partition or the notch.
+set grid_step 1.0
+array set free {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set j [expr {int(floor(([um [$box yMin]] + [um [$box yMax]]) / 2 / $grid_step))}]
+  for {set i [expr {int(ceil([um [$box xMin]] / $grid_step))}]} {($i + 1) * $grid_step <= [um [$box xMax]]} {incr i} {
+    set free($i,$j) 1
+  }
+}
+
+proc nearest_free {x y} {
+  global free grid_step
+  set i0 [expr {int(floor($x / $grid_step))}]
+  set j0 [expr {int(floor($y / $grid_step))}]
+  for {set radius 0} {$radius < 20} {incr radius} {
+    for {set di -$radius} {$di <= $radius} {incr di} {
+      for {set dj -$radius} {$dj <= $radius} {incr dj} {
+        if {max(abs($di), abs($dj)) == $radius && [info exists free([expr {$i0 + $di}],[expr {$j0 + $dj}])]} {
+          return [list [expr {$i0 + $di}] [expr {$j0 + $dj}]]
+        }
+      }
+    }
+  }
+  error "clock tree: no free grid cell within 20 um of $x $y"
+}
+
+# Breadth-first search from one clock port over the free cells
+proc search_from {start} {
+  global free
+  upvar #0 feed_parent parent
+  array unset parent
+  set parent([join $start ,]) ""
+  set queue [list $start]
+  set head 0
+  while {$head < [llength $queue]} {
+    lassign [lindex $queue $head] i j
+    incr head
+    foreach {di dj} {0 -1 0 1 -1 0 1 0} {
+      set next "[expr {$i + $di}],[expr {$j + $dj}]"
+      if {[info exists free($next)] && ![info exists parent($next)]} {
+        set parent($next) "$i,$j"
+        lappend queue [list [expr {$i + $di}] [expr {$j + $dj}]]
+      }
+    }
+  }
+}
+
+# Buffer points along the searched path from the port to a goal cell, one every spacing um
+proc feed_points {goal spacing} {
+  global grid_step
+  upvar #0 feed_parent parent
+  set key [join $goal ,]
+  if {![info exists parent($key)]} {
+    error "clock tree: no free path to grid cell $key"
+  }
+  set path {}
+  while {$key ne ""} {
+    set path [linsert $path 0 $key]
+    set key $parent($key)
+  }
+  set points {}
+  set step 0
+  foreach key $path {
+    lassign [split $key ,] i j
+    if {$step % int($spacing / $grid_step) == 0} {
+      lappend points [list [expr {($i + 0.5) * $grid_step}] [expr {($j + 0.5) * $grid_step}]]
+    }
+    incr step
+  }
+  lassign [split [lindex $path end] ,] i j
+  set last [list [expr {($i + 0.5) * $grid_step}] [expr {($j + 0.5) * $grid_step}]]
+  if {[llength $points] > 1 && [expr {($step - 1) % int($spacing / $grid_step)}] < int(10 / $grid_step)} {
+    set points [lrange $points 0 end-1]
+  }
+  lappend points $last
+  return $points
+}
+
+proc port_location {port_name} {
+  set box [[[ord::get_db_block] findBTerm $port_name] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc nearest_point {port_name} {
+  global grid_step
+  lassign [nearest_free {*}[port_location $port_name]] i j
+  return [list [expr {($i + 0.5) * $grid_step}] [expr {($j + 0.5) * $grid_step}]]
+}
+
+# Feeds
+# Each pin gets a chain of BUFx12 along the free path from its clock port, one every 60 um, with
+# the last next to the pin. Delay stages are added at the head of the chain below.
+set feed_spacing 60.0
+set feeds {}
+dict for {clock_name pins} $partition_pins {
+  lassign [dict get $clock_ports $clock_name] port_name port_net
+  search_from [nearest_free {*}[port_location $port_name]]
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set goal [nearest_free [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set points [feed_points $goal $feed_spacing]
+    set chain [insert_chain clock_feed $port_net [list $iterm] $points]
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set insertion 0.0
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set insertion [view_insertion [view_file [$iterm getInst] $slow_corner] [[$iterm getMTerm] getName]]
+    }
+    dict set feeds $pin_name [dict create clock $clock_name iterm $iterm chain $chain start [lindex $points 0] \
+      delay 0 insertion $insertion]
+    puts [format "clock tree: %s fed from %s by %d buffers" $pin_name $port_name [llength $chain]]
+  }
+}
+global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# How late each partition's flops, or each reset register, are against the top's mean at the slow
+# corner
+proc feed_offsets {} {
+  global feeds slow_corner
+  sta::worst_slack_cmd max
+  set means [top_flop_means]
+  set offsets {}
+  dict for {pin_name feed} $feeds {
+    set clock [dict get $feed clock]
+    set arrival [pin_arrival $pin_name $clock $slow_corner]
+    dict set offsets $pin_name [expr {$arrival + [dict get $feed insertion] - [dict get $means $clock $slow_corner]}]
+  }
+  return $offsets
+}
+
+# Delay stages at the head of a feed: more for a positive count, fewer for a negative one
+proc shift_feed {pin_name stages} {
+  global feeds
+  set feed [dict get $feeds $pin_name]
+  set chain [dict get $feed chain]
+  if {$stages > 0} {
+    set first [lindex $chain 0]
+    set upstream [[$first findITerm A] getNet]
+    set chain [concat [insert_chain clock_feed $upstream [list [$first findITerm A]] \
+      [lrepeat $stages [dict get $feed start]]] $chain]
+  } else {
+    if {-$stages > [dict get $feed delay]} {
+      error "clock tree: $pin_name has [dict get $feed delay] delay stages, not [expr {-$stages}]"
+    }
+    for {set k 0} {$k < -$stages} {incr k} {
+      remove_stage [lindex $chain 0]
+      set chain [lrange $chain 1 end]
+    }
+  }
+  dict set feeds $pin_name chain $chain
+  dict set feeds $pin_name delay [expr {[dict get $feed delay] + $stages}]
+}
+
+# Balance
+# A feed can only add delay, so where a partition's flops come later than the top's, the top's own
+# tree is delayed at its root by whole stages first. Each feed then takes the stages that bring its
+# partition's flops within about half a stage of the top's mean at the slow corner. The stage
+# delay is measured on the root's stages, and later rounds take out what the estimate missed.
+set stage_delay 22e-12
+set root_stages {}
+set changed 1
+for {set round 0} {$round < 5} {incr round} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set offsets [feed_offsets]
+  set means [top_flop_means]
+  if {$round > 0 && [info exists root_before]} {
+    dict for {clock_name before} $root_before {
+      set added [lindex $before 1]
+      set moved [expr {[dict get $means $clock_name $slow_corner] - [lindex $before 0]}]
+      set stage_delay [expr {$moved / $added}]
+      puts [format "clock tree: %s root moved %.1f ps by %d stages, %.1f ps a stage" $clock_name \
+        [expr {$moved * 1e12}] $added [expr {$stage_delay * 1e12}]]
+    }
+    unset root_before
+  }
+
+  # Stages each feed wants, and what the root lacks where a feed would need fewer than none
+  set wanted {}
+  set root_lack {}
+  dict for {pin_name feed} $feeds {
+    set offset [dict get $offsets $pin_name]
+    set stages [expr {int(round(-$offset / $stage_delay))}]
+    if {abs($offset) < 0.6 * $stage_delay} {
+      set stages 0
+    }
+    dict set wanted $pin_name $stages
+    puts [format "clock tree: round %d %s %+.1f ps from the top's mean, %+d stages" $round $pin_name \
+      [expr {$offset * 1e12}] $stages]
+    set lack [expr {-($stages + [dict get $feed delay])}]
+    set clock_name [dict get $feed clock]
+    if {$lack > 0 && (![dict exists $root_lack $clock_name] || $lack > [dict get $root_lack $clock_name])} {
+      dict set root_lack $clock_name $lack
+    }
+  }
+
+  if {[dict size $root_lack]} {
+    dict for {clock_name stages} $root_lack {
+      lassign [dict get $clock_ports $clock_name] port_name port_net
+      set heads {}
+      dict for {pin_name feed} $feeds {
+        lappend heads [lindex [dict get $feed chain] 0]
+      }
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm getInst] ni $heads} {
+          lappend loads $iterm
+        }
+      }
+      set start [nearest_point $port_name]
+      lappend root_stages {*}[insert_chain clock_root $port_net $loads [lrepeat $stages $start]]
+      dict set root_before $clock_name [list [dict get $means $clock_name $slow_corner] $stages]
+      puts "clock tree: $clock_name root delayed by $stages stages"
+    }
+    set changed 1
+    continue
+  }
+
+  set changed 0
+  dict for {pin_name feed} $feeds {
+    set stages [dict get $wanted $pin_name]
+    if {$stages != 0} {
+      shift_feed $pin_name $stages
+      incr changed
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+if {$changed} {
+  error "clock tree: feeds still off the top's mean after $round rounds"
+}
+puts "clock tree: [llength $root_stages] root stages, stage delay [format %.1f [expr {$stage_delay * 1e12}]] ps"
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/mau_top.func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_cts -out_file $build_dir/5_cts.tree
+
+write_clock_report $build_dir/5_cts.clock_tree
+
+# Repair
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Port paths of the partitions
+# A view's figure is not always the mean of the partition's port registers: the routed hub's
+# reads 80 ps above its flops' mean, and its scan inputs then missed setup while its outputs had
+# 160 ps to spare. Where the worse of the two sides of a partition has less than 100 ps of setup
+# slack, its feed moves by whole stages, at most four, towards equal slack on both sides.
+proc side_slack {paths} {
+  set worst 1e30
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set shifted 0
+dict for {pin_name feed} $feeds {
+  set iterm [dict get $feed iterm]
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock [get_clocks [dict get $feed clock]]
+  set inputs {}
+  foreach pin [get_pins [$inst getName]/*] {
+    if {[get_property $pin direction] eq "input" && ![sta::is_clock $pin]} {
+      lappend inputs $pin
+    }
+  }
+  set capture [side_slack [find_timing_paths -to $inputs -path_delay max -group_path_count 1 \
+    -sort_by_slack -path_group [get_name $clock]]]
+  set launch [side_slack [find_timing_paths -from [get_pins $pin_name] -path_delay max -group_path_count 1 \
+    -sort_by_slack -path_group [get_name $clock]]]
+  if {min($capture, $launch) >= 100.0 || $capture > 1e29 || $launch > 1e29} {
+    continue
+  }
+  set stages [expr {int(round(($launch - $capture) / 2.0 / ($stage_delay * 1e12)))}]
+  set stages [expr {max(-[dict get $feed delay], min(4, max(-4, $stages)))}]
+  puts [format "clock tree: %s setup %.1f ps in, %.1f ps out, %+d stages" $pin_name $capture $launch $stages]
+  if {$stages != 0} {
+    shift_feed $pin_name $stages
+    incr shifted
+  }
+}
+if {$shifted} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+write_clock_report $build_dir/5_cts.clock_shifted
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+
+# Hold
+# The HB delay cells are barred with the other small drives and freed here alone, as in the
+# partitions. The 6 ps margin covers what flat timing across the levels reads worse.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 50
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+write_clock_report $build_dir/5_cts.clock
+write_top_slack $build_dir/5_cts.slack
+write_top_paths $build_dir/5_cts.timing
+report_clock_skew -setup -digits 1 > $build_dir/5_cts.skew
+report_clock_skew -hold -digits 1 >> $build_dir/5_cts.skew
+
+# Supplies of the tree and repair buffers
+global_connect
+write_db $build_dir/5_cts.odb

@@ -1,0 +1,75 @@
+# mau_top detailed route, antennas and filler cells
+
+source flow/platform.tcl
+set build_dir $::env(TOP_BUILD)
+set_thread_count $::env(THREADS)
+
+read_libraries [list $slow_corner]
+read_liberty -corner $slow_corner $::env(STAGE_VIEWS)/mau_stage_$slow_corner.lib
+read_liberty -corner $slow_corner $::env(HUB_VIEWS)/mau_hub_$slow_corner.lib
+read_db $build_dir/6_groute.odb
+set ::clock_tree_built 1
+read_sdc constraints/mau_top.func.sdc
+
+if {![grt::have_routes]} {
+  error "route: 6_groute.odb holds no global route"
+}
+
+# Detailed route
+# The router keeps to the global route's layers, M2 to M7. Vias into cell pins stay on M1 and M2,
+# as in the kit's own flow.
+set_routing_layers -signal $signal_layers(top) -clock $clock_layers(top)
+detailed_route -output_drc $build_dir/7_route.drc -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M2 \
+  -or_seed 1 -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+set first_violations $violations
+puts "route: $violations violations after detailed route"
+
+# Leftover markers
+# A marker can outlast every iteration, as one spacing marker between a scan enable net and a supply
+# via stack in the top's region did. The nets named in the report lose their wires and the router
+# runs once more on top of the rest, which cleared it.
+if {$violations} {
+  set block [ord::get_db_block]
+  set channel [open $build_dir/7_route.drc]
+  set report [read $channel]
+  close $channel
+  set ripped {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && $net ni $ripped} {
+      lappend ripped $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "route: [llength $ripped] nets routed again: [lmap net $ripped {$net getName}]"
+  detailed_route -output_drc $build_dir/7_route.drc -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M2 \
+    -or_seed 2 -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "route: $violations violations after the second detailed route"
+}
+
+# Antennas
+# The kit has no diode cell, so a violation can only be reported here.
+set antenna_nets [check_antennas -report_file $build_dir/7_route.antennas]
+puts "route: $antenna_nets nets violate the antenna rules"
+
+# Filler cells
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+set channel [open $build_dir/7_route.summary w]
+puts $channel "route_violations_first_pass $first_violations"
+puts $channel "route_violations $violations"
+puts $channel "antenna_nets $antenna_nets"
+close $channel
+
+# A database with markers is kept aside under another name, so that make never takes it for done.
+if {$violations || $antenna_nets} {
+  write_db $build_dir/7_route.failed.odb
+  error "route: $violations router violations, $antenna_nets antenna nets"
+}
+write_db $build_dir/7_route.odb

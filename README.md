@@ -14,9 +14,10 @@ times), `mau_hub` and `mau_top`.
 **Status: not signed off.** Both partitions are routed without a router
 violation, extracted and streamed to GDS, and each has had a full `signoff
 run` in both modes (`func`, `shift`); neither passes, and every miss stands in
-`signoff/pending` with its figure. The top level is placed, has a clock tree
-and routes globally without overflow on the partitions' earlier views, but it
-has no routed database, GDS or full sign-off run in this landing. CI fails
+`signoff/pending` with its figure. The top level is detailed-routed without a
+router violation on the routed partitions' views (setup +37 ps at SS, hold
+-20 ps at FF in the flow's own timing, run top_route_01), but it has no GDS
+or full sign-off run in this landing. CI fails
 on one own floorplan check of the stage (open items below). The figures below come from the runs named in each row (`runs/runs.csv`,
 `runs/*.rst`, `runs/signoff_*.txt`). The partitions' route and sign-off
 figures come from the flow scripts of commit 598b8d2. The pending list, the
@@ -118,11 +119,10 @@ What is open:
   stage from the floorplan.
 - The hub's own mutant draw catches 22 of 30 (85% needed): the bench does not
   observe flow tags, the key select or the memory-write readback.
-- The top is placed and has a clock tree, but it has no routed database, GDS
-  or sign-off run here, and its tree is not balanced against the routed
-  partitions' views (the hub's flops arrive 51 ps after the stage's at FF).
-  Flat timing across the levels has only had a dry run on estimated
-  parasitics.
+- The top is routed (run top_route_01) with hold -20 ps at FF, but it has no
+  GDS or sign-off run here. Across the levels the hub's flops arrive 51 ps
+  after the stage's at FF (10 ps allowed). Flat timing across the levels has
+  only had a dry run on estimated parasitics.
 - The top's corner channel and right corridor are 22 and 26 um, above the
   12 um limit for plain channels, and the top and bottom bands 13.5 um. Wires
   must turn onto partition pins on M4 and M6 inside the channel, so M7 over
@@ -134,5 +134,5 @@ What is open:
   configuration write to an entry that stays reserved is retried without
   bound. Both are stated in the plan and not covered by a test.
 - RTL freeze is declared for the partitions at commit 598b8d2 (plan, "RTL
-  freeze"). The top's RTL is not frozen, because its reset fan-out is being
-  changed to one register for each partition.
+  freeze"). The top's RTL now has one reset register for each partition (run
+  top_reset_01) and is not frozen yet.
