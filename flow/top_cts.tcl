@@ -1,5 +1,4 @@
-# mau_top clock tree: the top's registers on their own tree, each partition clock pin on a feed
-# balanced against the partition's insertion delay, then setup and hold repair at SS and FF
+# mau_top clock tree: own register tree, balanced feeds to the partitions, repair at SS and FF
 
 source flow/platform.tcl
 source flow/top_common.tcl

@@ -32,5 +32,6 @@ foreach corner [list $slow_corner $fast_corner] {
 # Timing, functional mode with scan enable held low
 write_top_slack $build_dir/final.slack
 write_top_paths $build_dir/final.timing
+write_clock_report $build_dir/final.clock
 report_clock_skew -setup -digits 1 > $build_dir/final.skew
 report_clock_skew -hold -digits 1 >> $build_dir/final.skew

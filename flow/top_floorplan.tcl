@@ -64,15 +64,17 @@ if {[dict size $stages] != 4 || $hub eq ""} {
 # A bus can leave a partition edge only on M4 or M6, and the top has no
 # horizontal signal layer above M7, so every wire of the entry link and of the
 # corridor must turn inside its channel. M7 over a partition's edge gives them
-# nothing. At 12 um global routing overflowed by tens of thousands of tracks,
-# at 22 um (corner channel) and 26 um (corridor) it routed once without
-# overflow, and a corridor of 30 um did not route better than one of 26. Both
-# are over the plain-channel limit, which the report below flags.
+# nothing. With both at 11.5 um, global routing overflowed by over 150,000, and
+# with the corner channel at 11.5 um and the corridor at 14 um by 128,000. At
+# 14 and 16 um it routed without overflow, but the ring's detours round the
+# corridor missed setup by 400 ps. 16 and 19 um are the narrowest widths tried
+# that route and meet timing at global route. Both are over the plain-channel
+# limit, which the report below flags.
 # Targets stay 0.5 um under a limit, because place_macro moves a partition
 # by up to a track pitch to put its pins on the top's tracks.
 set channel_limit 12.0
-set corner_channel 22.0
-set right_corridor 26.0
+set corner_channel 16.0
+set right_corridor 19.0
 set middle_channel 11.5
 set stage_gap_min 4.0
 set notch_gap_min 6.0

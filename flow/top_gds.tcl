@@ -1,5 +1,4 @@
-# mau_top GDS: the final DEF streamed with KLayout and merged with the cells' and partitions' GDS
-# Run with tclsh: flow/top_gds.tcl DEF GDS [PARTITION_GDS ...]
+# mau_top GDS with KLayout (tclsh flow/top_gds.tcl DEF GDS [PARTITION_GDS ...])
 
 source flow/platform.tcl
 lassign $argv def_file gds_file

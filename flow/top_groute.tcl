@@ -116,8 +116,10 @@ if {$overflow == 0} {
   global_route -end_incremental -congestion_report_file $build_dir/6_groute.congestion_design.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 0 -skip_last_gasp
+  # The parser's inputs into the hub met hold by 6 ps here and missed it by 20 ps at FF once routed
+  # and extracted, so hold is repaired with a 30 ps margin on these wires.
   unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 50
+  repair_timing -hold -hold_margin 30 -max_utilization 70 -max_buffer_percent 50
   set_dont_use $dont_use_cells
   global_route -start_incremental
   detailed_placement

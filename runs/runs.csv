@@ -31,4 +31,19 @@ partition_groute_02d,2026-12-21,3297c75,mau_stage,global route,-0.069,-0.720,-0.
 partition_groute_02e,2026-12-21,3297c75,mau_hub,global route,-0.187,-3.117,-0.016,121,,,,"routability placement: 55 overflows before repair; incremental route stalled, full re-route after repair; 444 hold buffers"
 partition_route_01,2026-12-21,3297c75 + route and final scripts,mau_stage,detailed route (extracted),-0.064,-3.501,-0.004,0,0,7936,36596,"router 0 violations, 0 antenna nets; hold -4 ps at FF; 142 slew pins over 320 ps at SS; 48 port registers beyond 30 ps of the mean"
 partition_route_01,2026-12-21,3297c75 + route and final scripts,mau_hub,detailed route (extracted),-0.189,-8.184,-0.018,0,0,11876,50780,"router 0 violations, 0 antenna nets; hold -18 ps at FF; 309 slew pins over 320 ps at SS; worst path tag_select QN at 283 ps slew"
-top_route_01,2026-12-21,see commit,mau_top,detailed route (extracted),0.037,0.000,-0.020,0,0,,,"router 0 violations, 0 antenna nets; own flow timing on the routed partitions' views: hold -1.5 ps at SS, -20.1 ps at FF (TNS -0.396 ns); no GDS or signoff run yet"
+top_route_01,2026-12-21,9c82940,mau_top,detailed route (extracted),0.037,0.000,-0.020,0,0,,,"router 0 violations, 0 antenna nets; own flow timing on the routed partitions' views: hold -1.5 ps at SS, -20.1 ps at FF (TNS -0.396 ns); no GDS or signoff run yet"
+top_cts_01a,2026-12-21,9c82940 + top scripts of its commit,mau_top,clock tree,,,,,,,,"scratch views from the partitions' clock-tree databases; clk above the corner channel; top flops 670 ps mean insertion at SS, skew 30 ps; partitions within -3.3 to +4.1 ps of the top's mean"
+top_cts_01b,2026-12-21,9c82940 + top scripts of its commit,mau_top,clock tree,0.043,0.000,0.006,,,,,"clock ports by worst run to the partition clock pins (316 um); insertion 560 ps; worst path core_rst_n_reg to S3 rst_n"
+top_cts_01c,2026-12-21,9c82940 + top scripts of its commit,mau_top,clock tree,0.107,0.000,0.006,,,,,"one reset register per partition, fed like the partition pins; insertion 597 ps, skew 30 ps; 93 hold buffers"
+top_cts_01,2026-12-21,9c82940 + top scripts of its commit,mau_top,clock tree,0.076,0.000,0.006,,,,,"routed partition views, channels 16/19 um; hub feed moved +4 stages (view 431 ps against a 351 ps flop mean); insertion 675 ps, skew 25 ps (cfg_clk 81 ps); 76 hold buffers"
+top_reset_01,2026-12-21,9c82940 + top scripts of its commit,mau_top,synthesis and bench,,,,,,,1752,"partition_rst_n[0..4] next to each partition's rst_n pin, kept apart in synthesis; 773 flops; make bench 12 of 12, signoff lock/design/bench PASS"
+top_channels_01a,2026-12-21,9c82940 + top scripts of its commit,mau_top,global route (scratch),,,,168063,,,,"corner channel and corridor 11.5 um, default 20% reserve; M3 2.9% used; scratch views"
+top_channels_01b,2026-12-21,9c82940 + top scripts of its commit,mau_top,global route (scratch),,,,109056,,,,"11.5 um, no reserve on any layer"
+top_channels_01c,2026-12-21,9c82940 + top scripts of its commit,mau_top,global route (scratch),,,,24772,,,,"11.5 um, -use_cugr; 2055 nets with overflow (the router's own count), 487174 um of wire"
+top_channels_01d,2026-12-21,9c82940 + top scripts of its commit,mau_top,global route (scratch),,,,118545,,,,"11.5 um, stage modelled with side pins 6 um inside and M4-M6 free outside them, M7 kept off the strips"
+top_channels_01e,2026-12-21,9c82940 + top scripts of its commit,mau_top,global route (scratch),,,,91004,,,,"same with M7 over the 6 um strips"
+top_channels_01f,2026-12-21,9c82940 + top scripts of its commit,mau_top,global route (scratch),0.016,0.000,0.022,0,,,,"corner 16, corridor 19 um, routed views; outline 548.6 um, bands 10.1 and 10.4 um; after repair; adopted"
+top_channels_01g,2026-12-21,9c82940 + top scripts of its commit,mau_top,global route,-0.403,-35.868,,0,,,,"corner 14, corridor 16 um; no overflow but 45% more wire; ring detours round the corridor, 342 slew violations; repair unable"
+top_channels_01h,2026-12-21,9c82940 + top scripts of its commit,mau_top,global route (scratch),,,,127854,,,,"corner 11.5, corridor 14 um, routed views"
+top_channels_01i,2026-12-21,9c82940 + top scripts of its commit,mau_top,global route (scratch),,,,153452,,,,"corner and corridor 11.5 um, routed views, the session's final flow"
+top_route_01b,2026-12-21,9c82940 + top scripts of its commit,mau_top,GDS,0.042,0.000,0.001,0,0,706.3,5429,"channels 16/19 um, routed views, hold margin 30 ps at global route; detailed route 37 min, 11.6 GB peak; antennas 0; merged GDS with only the fakeram/fakeregfile cells empty; hold WNS SS +0.035"

@@ -3,7 +3,7 @@ top_reset_01: one reset register for each partition
 
 The core reset reached all five partitions from one register, ``core_rst_n``,
 in the top's region. After the clock tree (``top_cts_01``, second column) it
-was the top's worst path: the register drove seven repeaters across about
+was the top's worst path on the scratch views: the register drove seven repeaters across about
 450 um to S3's ``rst_n`` pin and met setup by 43 ps on estimated wires. At
 global route in ``top_place_02`` the same net had failed by 135 ps, because its
 detours through the corridor cost another 170 ps.
@@ -37,19 +37,22 @@ The testbench passes unchanged::
 ==========================================  ===================  ===================
 figure (SS)                                 one reset register   one per partition
 ==========================================  ===================  ===================
-worst reset path after the clock tree       +43.0 ps (S3)        +145.6 ps (to the
-                                                                 S3 copy, routed)
-top's worst setup path after the tree       the reset to S3      scan_in to S0
-                                                                 (+107.4 ps)
+worst reset path after the clock tree       +43.0 ps (to S3's    not among the 12
+(estimated wires)                           pin), the top's      worst paths of clk
+                                            worst path           (routed views)
+worst reset path at global route            -135.4 ps            +16.3 ps after
+                                            (``top_place_02``,   repair (into the S3
+                                            no tree, no repair)  copy, routed views)
+worst reset path, routed and extracted      not routed           +127.8 ps (into the
+                                                                 S3 copy)
+worst copy-to-pin path, routed              not routed           +299.7 ps (S0)
 top flops                                   768                  773
 ==========================================  ===================  ===================
 
-The path into each copy is now the long one (first stage to the copy next to S3,
-+145.6 ps after extraction in a scratch session on an earlier routed database),
-and the copy's own path to the pin is a few microns. The credit mask behind
-the hub's ``in_credit`` was not changed. With the interim views it is not
-among the worst paths (+123.2 ps after extraction), and it stays so only if the
-hub's final view agrees.
+The path into each copy is now the long one, and the copy's own path to the pin
+is a few microns. The credit mask behind the hub's ``in_credit`` was not
+changed: after extraction it meets its budget by 150.7 ps and is not among the
+worst paths (hub pin to port through an inverter, an OR4 and the port buffer).
 
 Not run: the equivalence of RTL and netlist (no routed netlist at sign-off
 yet), the shift mode, and the short-pulse case outside the bench.
