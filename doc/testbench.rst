@@ -141,8 +141,10 @@ leaves the choice to the user of the block:
   word is corrupted.
 * After a core reset in mid-traffic, every entry that a dropped packet may
   have written is unknown, and the cases read only entries known before the
-  reset. The top's ``SCRATCH`` and the hub's ``MEM_DATA`` registers are
-  configuration registers, so a core reset alone keeps them.
+  reset. The top's ``SCRATCH`` and the hub's ``MEM_DATA`` and ``MEM_WRITE``
+  registers are configuration registers, so a core reset alone keeps them.
+  ``MEM_WRITE`` reads back the fields of the last write (address, stage,
+  bank and bit 16), and only those bits are compared.
 * The reset of the ring ends at the top's port. A frame whose first byte is
   in the first ring cycle with ``cfg_rst_n`` high must be answered, whatever
   the reset pipeline inside the segment.
@@ -228,7 +230,7 @@ Runs
 ----
 
 Sizes below are at ``SALU_COUNT`` = 2. All twelve runs together take about
-9 s of wall time against the current RTL (0.2 to 2.3 s each), inside the
+10 s of wall time against the current RTL (0.2 to 2.9 s each), inside the
 40 s allowed. ``cfg_reset`` and ``local_interleave`` take longest, because
 most of their frames are sent with the segment idle. The run time is
 simulated time.
@@ -240,11 +242,11 @@ run                   packets  frames  run time
 ``ring_write``        42       22      4 us
 ``stale_return``      439      43      8 us
 ``replay_order``      614      63      13 us
-``flow_hold``         4062     110     25 us
-``queue_threshold``   1143     74      50 us
+``flow_hold``         4098     115     26 us
+``queue_threshold``   1628     103     55 us
 ``core_reset``        565      52      9 us
-``cfg_reset``         1624     788     123 us
-``config_writes``     2721     69      13 us
+``cfg_reset``         1624     790     124 us
+``config_writes``     2721     70      14 us
 ``local_interleave``  899      751     127 us
 ``remote_stale``      320      65      12 us
 ``consistency``       1027     140     27 us
@@ -313,6 +315,24 @@ at the fixed latency. A replay takes the link slot that a new packet entering
 27 cycles after the stale packet would need, so the trials keep partners off
 those slots and off the slot behind the waiting packet.
 
+The third part changes the hub's tag settings under traffic, in ways that
+leave one flow's tag as it is. The plan lets these registers change only
+while the segment is drained, so this part steps outside normal use on
+purpose. It relies on flow X keeping its tag through each change, and the
+bench still checks the order of every packet. Tags never reach the ports, and a change that
+moves every tag by the same amount keeps every match, so a select or hash
+bit used at the wrong value shows only when the settings change between
+packets of one flow. A train of 24 packets of flow X on a SHARED counter
+keeps older packets of X waiting for about 24 loops. Three writes follow,
+each after the acknowledge of the one before: hash row 18 changes in bit 1
+while X's key bit 18 is 0, key byte 0 moves to PHV byte 30, which every
+packet of X fills with the same value as its key byte 0, and key bytes 4 and
+7 move to PHV byte 63, the top byte of the signature, which X's key also
+holds in those bytes. The new selects thus reach past the flow key into the
+operand words and the signature. After each acknowledge four more packets of
+X enter. They touch no bank, so only their tag keeps them behind the train,
+and they must leave in order and replayed.
+
 The run passes when every flow leaves in order, every counter value is
 exact, and every partner leaves after 30 cycles.
 
@@ -335,8 +355,24 @@ guest's flow enters at least 28 to 67 cycles after the read, beyond the flow
 filters, so only the hub's match against the queue rows keeps it behind. The
 rounds move the queue's write position, and the guests wait in 50 of the 64
 rows when their third packet arrives (counted once with a probe of the hub's
-match, outside the bench). The run passes when no packet is lost or out of
-order and the overflow flag is clear at the end.
+match, outside the bench).
+
+Five more rounds test the head register against a bubble that comes while
+the queue drains. A writer reserves and sets an entry of stage 0's SHARED
+bank, and 24 readers of one flow read it in the slots behind, so all of them
+go stale and come back one per cycle. A ``MEM_WRITE`` of the same entry, with
+the value that the writer sets, sends its bubble into that stream, and the
+readers behind it wait in the queue. The stale readers hold the entry, so the
+bubble is retried and comes back while the queue reads one row per cycle.
+The replay in the head register must then wait for the bubble's slot, and
+the next row must not be read over it. The frame starts 56 to 64 slots
+before the writer, two slots later in each round, and the retried bubble
+came back inside the drain in all five rounds (seen once with a probe of the
+queue, outside the bench). Because the write stores the value that is
+already there, no output depends on its moment.
+
+The run passes when no packet is lost or out of order and the overflow flag
+is clear at the end.
 
 core_reset
 ~~~~~~~~~~
@@ -365,9 +401,10 @@ reset cuts a frame after three bytes, and a whole frame sent while
 ``cfg_rst_n`` is low must get no answer. The next frame starts in the first
 ring cycle after the reset. The run passes when every packet leaves at its
 fixed latency with the right value, that frame and all later ones are
-answered correctly, the top's ``SCRATCH`` and a window register keep their
-values, a request for node 7 comes back unchanged, and a read of an address
-with no register answers ERROR.
+answered correctly, the top's ``SCRATCH``, a window register and the hub's
+``MEM_WRITE`` keep their values, a request for node 7 comes back unchanged,
+and reads of addresses with no register (in a stage and right after
+``MEM_WRITE`` in the hub) answer ERROR.
 
 config_writes
 ~~~~~~~~~~~~~
@@ -380,7 +417,8 @@ each write landed among its flow's packets from the outputs, and the run
 fails when no moment fits every output and the times of the frame. Then
 frames to a stage, the hub and the top head are sent during a core reset.
 They must be answered BUSY and change nothing, which three packets and the
-reads of ``MEM_DATA[0]`` and of the top's ``SCRATCH`` after the reset show.
+reads of ``MEM_DATA[0]``, ``MEM_WRITE`` and the top's ``SCRATCH`` after the
+reset show.
 PHVs offered during that reset must never leave.
 
 local_interleave
@@ -486,4 +524,69 @@ tag stuck at 0 in the replay order check       check with row 18 holding the onl
                                                that would pass the stages while
                                                an older packet of its flow
                                                waits in row 18.
+=============================================  =================================
+
+The hub's own configuration (``signoff run signoff/mau_hub.toml --only
+mutants``) draws its mutants from the hub's RTL alone and runs the same twelve
+runs. The ``MEM_WRITE`` reads of ``cfg_reset`` and ``config_writes``, the
+third part of ``flow_hold`` and the retried bubbles of ``queue_threshold``
+were added for the survivors of its first draw. The draw of ``mau_top``
+above was not repeated after them.
+
+=============  =========  =========  ======
+hub draw       before     after      needed
+=============  =========  =========  ======
+all modules    22 of 30   27 of 30   26
+control logic  19 of 20   20 of 20   14
+=============  =========  =========  ======
+
+Three hub mutants survive. Nothing that the specification defines at the
+segment's ports or in its registers tells them apart from the design:
+
+=============================================  =================================
+mutant                                         why no test catches it
+=============================================  =================================
+``mau_clock_gate``: clock of the gate of       The gate opens on the falling
+``TAG_HASH`` word 18 inverted                  edge, so a write of rows 36 and
+                                               37 lands half a cycle early with
+                                               the same value, and the intake
+                                               uses the new rows one cycle
+                                               sooner (seen in a simulation of
+                                               the gate alone). The interface
+                                               leaves the moment of a register
+                                               write open between the frame
+                                               and its acknowledge, so every
+                                               output stays inside what the
+                                               model allows.
+``mau_hub_intake``: bit 77 of the partial tag  Bit 13 of every flow tag is
+register inverted                              inverted, for every packet and
+                                               every setting. Tags are only
+                                               compared with other tags from
+                                               the same intake, in the hub and
+                                               in the stages' flow filters, and
+                                               never reach the segment's ports
+                                               or a register, so every match
+                                               and every order decision stays
+                                               the same. The sign-off proof
+                                               cannot drop it, because the
+                                               hub's ``link_o_side`` shows the
+                                               tag.
+``mau_hub_sent_stale``: reset value of         Entries 23 and 24 of the sent-
+``sent_valid`` bit 23 is 1                     stale record read valid during a
+                                               core reset and have shifted out
+                                               two edges after its last edge.
+                                               A new packet is taken with the
+                                               first returned credit at the
+                                               earliest and reaches the compare
+                                               three edges after the reset, and
+                                               the carry of a decision to the
+                                               next packet counts only behind a
+                                               valid packet, which there is not
+                                               in those cycles. This holds for
+                                               resets of any length. The
+                                               sign-off proof finds a
+                                               difference only in the stale bit
+                                               of ``link_o_side`` in slots that
+                                               are not valid, and stage 0 drops
+                                               the sideband of such a slot.
 =============================================  =================================

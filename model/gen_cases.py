@@ -626,6 +626,7 @@ def flow_hold(case):
         case.open_segment()
         shared |= flow_pairs(case, 52, phase)
         case.drain(20000, reopen=False)
+    shared |= retagged_train(case, 1)
     case.read(NODE_HUB, TAG_SELECT_LO)
     case.read(NODE_HUB, TAG_HASH_BASE + 7)
     case.status_checks()
@@ -705,6 +706,54 @@ def flow_pairs(case, trials, phase):
     return used
 
 
+def retagged_train(case, counter_row):
+    """A train of one flow X on a SHARED counter of stage 0, and three more parts of X, each sent after the
+    acknowledge of a write of the hub's tag settings. The writes leave X's tag as it is: hash row 18 changes in bit 1
+    while X's key bit 18 is 0, key byte 0 moves to PHV byte 30, which X's packets fill with the same value, and key
+    bytes 4 and 7 move to PHV byte 63, the top byte of the signature, which X's key holds in both. The later parts
+    touch no bank, so only their tag keeps them behind the train's packets that still wait. Returns the train's
+    SHARED entry."""
+    hub = case.model.hub
+    select = list(hub.tag_select)
+    if sorted(select) != list(range(KEY_BYTES)):
+        raise ModelError("the retagged train needs every tag key byte inside the flow key")
+    signature_top = ((SIGNATURE + case.number) >> 24) & 0xFF
+    row = 18
+    writes = [
+        (TAG_HASH_BASE + row // 2, (hub.tag_hash[row] ^ 0x2) | (hub.tag_hash[row + 1] << 16)),
+        (TAG_SELECT_LO, sum(value << (8 * k) for k, value in enumerate([30] + select[1:4]))),
+        (TAG_SELECT_HI, sum(value << (8 * k) for k, value in enumerate([63, select[5], select[6], 63]))),
+    ]
+    for _ in range(1000):
+        key = case.rng.getrandbits(64)
+        for k in (4, 7):
+            key = (key & ~(0xFF << (8 * select[k]))) | (signature_top << (8 * select[k]))
+        key &= ~(1 << (8 * select[row // 8] + row % 8))
+        flow = partner_flow(case, "retagged", key)
+        if flow is not None:
+            break
+    else:
+        raise ModelError("no key found for the retagged train")
+    byte_zero = (flow.key >> (8 * select[0])) & 0xFF
+    entry = case.index(flow.key, 0, 0)
+    case.program_entry(0, 0, entry, 0x7000)
+    for part, size in enumerate((24, 4, 4, 4)):
+        if part:
+            case.write(NODE_HUB, *writes[part - 1])
+        for number in range(size):
+            operand = (case.rng.getrandbits(64) & ~(0xFF << 48)) | (byte_zero << 48)
+            first = part == 0 and number == 0
+            rows_of = (counter_row, NOP, NOP, NOP) if part == 0 else NOP
+            record = case.send(flow, rows_of, words={3: operand}, gap=QUIET if first else 1,
+                               latency=FIXED if first else REPLAYED)
+            if case.model.flow_tag(record.packet.phv) != flow.tag:
+                raise ModelError(f"the tag settings before part {part} change the retagged train's tag")
+        case.line(f"release {len(case.records)}")
+        case.line(f"wait_sent {len(case.records)}")
+    case.drain(20000, reopen=False)
+    return {(0, 0, entry)}
+
+
 def queue_threshold(case):
     """One flow at line rate on one SHARED counter keeps a dense stale stream going, since only the head of its
     train passes in each loop. A configuration bubble takes a link slot ahead of the replays, so one stale packet
@@ -764,9 +813,41 @@ def queue_threshold(case):
         case.line(f"wait_sent {first + 8}")
         case.write(NODE_HUB, MEM_WRITE, (3 << 8) | SPARE_ROW)
         case.drain(100000, reopen=False)
+    reused |= retried_bubbles(case, (56, 58, 60, 62, 64))
     case.status_checks()
     case.finish()
     case.check_private(allowed=reused)
+
+
+def retried_bubbles(case, leads):
+    """A writer reserves an entry of stage 0's SHARED bank and sets it, and 24 readers of one flow read it in the slots
+    behind, so they all go stale and come back one per cycle. A MEM_WRITE of the same entry, with the value that the
+    writer sets, sends its bubble while they come back. The readers behind the bubble wait in the queue, and the
+    bubble, retried while the stale readers hold the entry, comes back while the queue drains. The frame starts
+    lead slots before the writer, a little later in each round. Returns the entries used."""
+    write_row, read_row = 3, 4
+    used = set()
+    fillers = [case.new_flow(f"lead{n}", private=False) for n in range(4)]
+    for round_number, lead in enumerate(leads):
+        taken = {index for _, _, index in used}
+        writer = case.new_flow(f"setter{round_number}", private=False,
+                               accept=lambda key: case.index(key, 0, 0) not in taken)
+        reader = case.new_flow(f"drain{round_number}", equal=(writer, [(0, 0)]), private=False)
+        entry = case.index(writer.key, 0, 0)
+        used.add((0, 0, entry))
+        value = case.rng.getrandbits(64)
+        case.program_entry(0, 0, entry, 0x900 + round_number)
+        case.mem_words([value & 0xFFFFFFFF, value >> 32] + case.mem_data[2:])
+        case.open_segment()
+        for number in range(72):
+            case.send(fillers[number % len(fillers)], NOP, gap=QUIET if number == 0 else 1, latency=FIXED)
+        case.line(f"wait_sent {len(case.records) - lead}")
+        case.send(writer, (write_row, NOP, NOP, NOP), words={3: value}, strict=True, latency=FIXED)
+        for _ in range(24):
+            case.send(reader, (read_row, NOP, NOP, NOP), strict=True, latency=REPLAYED)
+        case.write(NODE_HUB, MEM_WRITE, (1 << 16) | entry)
+        case.drain(100000, reopen=False)
+    return used
 
 
 def core_reset(case):
@@ -896,6 +977,8 @@ def cfg_reset(case):
     case.line(f"cfg_reset 3 12 {abort} " + case.frame_text(2, OP_READ, WINDOW_BASE + 1))
     case.read(3, WINDOW_BASE + 1)
     case.read(NODE_TOP, TOP_SCRATCH)
+    case.read(NODE_HUB, MEM_WRITE)
+    case.read(NODE_HUB, MEM_WRITE + 1)
     case.write(NODE_TOP, TOP_SCRATCH, 0x0BADCAFE)
     case.read(NODE_TOP, TOP_SCRATCH)
     case.frame(7, OP_READ, 0x0042, 0x12345678)
@@ -988,6 +1071,7 @@ def config_writes(case):
     case.line(f"expect_first_send {start}")
     case.drain(2000, reopen=False)
     case.read(NODE_HUB, MEM_DATA_BASE + 0)
+    case.read(NODE_HUB, MEM_WRITE)
     case.read(NODE_TOP, TOP_SCRATCH)
     case.status_checks()
     case.finish()

@@ -127,6 +127,7 @@ TAG_SELECT_HI = 0x0005
 TAG_HASH_BASE = 0x0100
 MEM_DATA_BASE = 0x0200
 MEM_WRITE = 0x0210
+MEM_WRITE_FIELDS = 0x00011F7F
 TOP_ID = 0x0000
 TOP_SCRATCH = 0x0001
 
@@ -326,6 +327,7 @@ class Hub:
         self.tag_select = list(range(KEY_BYTES))
         self.tag_hash = [1 << (bit % FLOW_TAG_BITS) for bit in range(8 * KEY_BYTES)]
         self.mem_data = [0] * 8
+        self.mem_write = 0
 
     def key(self, phv):
         key = 0
@@ -402,6 +404,8 @@ class Segment:
                 return hub.tag_hash[2 * word] | (hub.tag_hash[2 * word + 1] << 16), 0xFFFFFFFF
             if MEM_DATA_BASE <= address < MEM_DATA_BASE + 8:
                 return hub.mem_data[address - MEM_DATA_BASE], 0xFFFFFFFF
+            if address == MEM_WRITE:
+                return hub.mem_write, MEM_WRITE_FIELDS
             return None, 0
         if address == TOP_ID:
             return 0x5A000000 + NODE_TOP, 0xFFFFFFFF
@@ -427,6 +431,7 @@ class Segment:
             elif MEM_DATA_BASE <= address < MEM_DATA_BASE + 8:
                 hub.mem_data[address - MEM_DATA_BASE] = data & 0xFFFFFFFF
             elif address == MEM_WRITE:
+                hub.mem_write = data & MEM_WRITE_FIELDS
                 self.memory_write(data)
             else:
                 return False
