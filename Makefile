@@ -7,8 +7,8 @@ LEVELS := mau_stage mau_hub mau_top
 
 .PHONY: all place route views signoff bench early ci model clean
 
-# The partitions to GDS and their views, the top through placement
-all: gds-mau_stage gds-mau_hub abstract-mau_stage abstract-mau_hub place-mau_top
+# Every level to GDS with its views
+all: gds-mau_stage gds-mau_hub abstract-mau_stage abstract-mau_hub gds-mau_top abstract-mau_top
 
 include flow/flow.mk
 include flow/top.mk
@@ -21,7 +21,7 @@ include scripts/own_checks.mk
 place: place-mau_stage place-mau_hub place-mau_top
 route: gds-mau_stage gds-mau_hub gds-mau_top
 
-# Hand-off views of every level (the top's routed steps and views are not in the flow yet)
+# Hand-off views of every level
 views: route abstract-mau_stage abstract-mau_hub abstract-mau_top
 	scripts/handoff.sh
 

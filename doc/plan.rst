@@ -561,6 +561,6 @@ The partitions' RTL (``mau_pkg.sv``, ``mau_stage*.sv``, ``mau_hub*.sv``,
 one that landed their first routed databases and sign-off runs. It has not
 changed since the partitions' last synthesis. A later change needs a reason
 from a report, a review finding or a failing test, and goes in as an ECO
-where the frozen database allows it. The top's own RTL (``mau_top*.sv``) is
-not frozen yet, because its reset fan-out is being changed to one reset
-register for each partition.
+where the frozen database allows it. The top's own RTL (``mau_top*.sv``)
+is frozen at commit 9c82940, which gave each partition a reset register of
+its own (run top_reset_01) and landed the top's first routed database.

@@ -42,7 +42,7 @@ define top_image
 endef
 
 .PHONY: top-force synth-mau_top views-mau_top floorplan-mau_top pdn-mau_top place-mau_top cts-mau_top groute-mau_top \
-  route-mau_top gds-mau_top ir-mau_top
+  route-mau_top gds-mau_top abstract-mau_top ir-mau_top
 top-force:
 
 # Synthesis
@@ -163,6 +163,20 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.stamp
 	$(call top_run,tclsh flow/top_gds.tcl $(TOP_BUILD)/final.def $@ $(STAGE_GDS) $(HUB_GDS),final_gds)
 
 gds-mau_top: $(TOP_BUILD)/final.gds
+
+# Abstract of the segment for the switch, one corner a session like the partitions'
+TOP_ABSTRACT_VIEWS = $(foreach corner,$(TOP_CORNERS),$(STAGE_VIEWS)/mau_stage_$(corner).lib $(HUB_VIEWS)/mau_hub_$(corner).lib)
+
+$(TOP_BUILD)/abstract.stamp: $(TOP_BUILD)/final.odb constraints/mau_top.func.sdc $(TOP_ABSTRACT_VIEWS) \
+    flow/top_abstract.tcl flow/top_common.tcl flow/platform.tcl top-force
+	$(top_stamp)
+
+$(TOP_BUILD)/abstract/mau_top.lef: $(TOP_BUILD)/abstract.stamp
+	$(call top_run,env CORNER=SS $(TOP_OPENROAD) flow/top_abstract.tcl,abstract_SS)
+	$(call top_run,env CORNER=FF $(TOP_OPENROAD) flow/top_abstract.tcl,abstract_FF)
+	$(call top_run,env CORNER=TT WRITE_LEF=1 $(TOP_OPENROAD) flow/top_abstract.tcl,abstract_TT)
+
+abstract-mau_top: $(TOP_BUILD)/abstract/mau_top.lef
 
 # Static drop of the top's grid
 $(TOP_BUILD)/4_place.ir.stamp: $(TOP_BUILD)/4_place.odb $(STAGE_VIEWS)/mau_stage_TT.lib $(HUB_VIEWS)/mau_hub_TT.lib \

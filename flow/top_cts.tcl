@@ -66,9 +66,12 @@ dict for {clock_name pins} $partition_pins {
 }
 
 # Register tree of the top
+# The top's flops lie far from the clock ports, and with the default limit of 151 um a long-wire
+# buffer stood 80 um from its ten cfg_clk flops, which saw 168 ps of slew at TT once routed (60 ps
+# allowed). Clock wires are cut at 50 um instead.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list [list BUFx12$cell_suffix] \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 -balance_levels
-repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -balance_levels
+repair_clock_nets -max_wire_length 50
 detailed_placement
 
 # Chains of clock buffers

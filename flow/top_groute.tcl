@@ -109,8 +109,10 @@ write_top_slack $build_dir/6_groute.slack_before
 # Repair on global-route parasitics
 # Only a route without overflow gives wires worth repairing against. The placer legalizes the new
 # cells inside an incremental route, so that only the nets it touched are routed again.
+# Routed and extracted, 45 pins came out over the slew limit (top_signoff_01), so slew is repaired
+# with 20 ps to spare.
 if {$overflow == 0} {
-  repair_design
+  repair_design -slew_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/6_groute.congestion_design.rpt

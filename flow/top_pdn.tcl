@@ -29,8 +29,10 @@ add_pdn_stripe -grid top_grid -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offs
 # Via pitches
 # pdngen's default cut arrays break the kit's cut spacing above M6 (V6, V7
 # at 45 nm, V8 at 57 nm), so the cut pitch is set by hand on those layers.
+# The stacks from the rails to M7 end in V6 too, and with the default pitch
+# they gave 44,660 V6 spacing errors in the top's rows (top_signoff_01).
 add_pdn_connect -grid top_grid -layers {M1 M2}
-add_pdn_connect -grid top_grid -layers {M2 M7}
+add_pdn_connect -grid top_grid -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top_grid -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 

@@ -67,26 +67,10 @@ foreach inst [$block getInsts] {
 stitch_top_chains 4 $build_dir/4_place.scan
 
 # Port buffers
-# A port wired straight to a partition pin already has the partition's own
-# port buffer behind that pin, a few microns away. A second one in the top
-# would only crowd the corridor (out_phv) and the gap at the notch (in_phv), so
-# only the other ports get one.
-set straight_nets {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend straight_nets [get_nets [$net getName]]
-      break
-    }
-  }
-}
-set_dont_touch $straight_nets
+# Every port gets a buffer, including those wired straight to a partition pin, which has its
+# own buffer behind it. Sign-off wants a buffer at each switching port of the segment, and
+# without them it counted 1,215 ports (top_signoff_01).
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
-unset_dont_touch $straight_nets
 estimate_parasitics -placement
 
 # Repair and legalization

@@ -18,7 +18,9 @@ proc um {value} {
   return [expr {double($value) / $units}]
 }
 
-# Partitions and the top's own registers
+# Partitions and the top's bus registers
+# The reset registers that stand beside each partition's reset pin are no bus station, so a channel
+# that holds only those is still a plain channel.
 set partitions {}
 set registers {}
 foreach inst [$block getInsts] {
@@ -30,7 +32,7 @@ foreach inst [$block getInsts] {
     }
     dict set partitions [$inst getName] [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-    if {[$inst isPlaced]} {
+    if {[$inst isPlaced] && ![string match *rst_n* [$inst getName]]} {
       lappend registers [list [$inst getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
   }
@@ -38,7 +40,7 @@ foreach inst [$block getInsts] {
 if {[dict size $partitions] < 2} {
   error "the top holds [dict size $partitions] partitions"
 }
-puts "partitions [dict size $partitions], top registers placed [llength $registers]"
+puts "partitions [dict size $partitions], top bus registers placed [llength $registers]"
 
 # Outline edges
 set polygon [$block getDieAreaPolygon]

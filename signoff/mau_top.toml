@@ -74,6 +74,27 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Clock-domain crossings of the top's configuration node (plan, "Clocks, resets and modes")
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_cfg_node.acknowledge_reg", "u_config.u_cfg_node.request_reg"]
+reason = "request and acknowledge of the configuration handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_head_rst_n_reg"]
+reason = "configuration reset into the clk domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.reg_address[*]_reg", "u_config.reg_wdata[*]_reg", "u_config.reg_write_reg"]
+reason = "held from the request until the acknowledge returns, and taken in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_cfg_node.response_busy_reg", "u_config.u_cfg_node.response_error_reg", "u_config.u_cfg_node.response_rdata[*]_reg"]
+reason = "held from the acknowledge until the next request, and taken in cfg_clk only after the synchronized acknowledge"
+
 # Own four-state simulation: the credit register without its reset
 [[fault]]
 name = "credit_register_without_reset"
