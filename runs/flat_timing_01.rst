@@ -43,7 +43,16 @@ routed (the hub's flops 72 ps after the top's mean at SS, top_cts_01). The
 top now buffers every port, which adds a cell to these paths, and its clock
 wires are cut at 50 um.
 
-The script reports the ten worst paths that cross a partition edge, and the
-overall worst slack. The overall hold figures at FF (-107.9 ps) come from a
-path inside one level, which the script does not name, so it was not
-looked at here.
+The script reported only the ten worst paths that cross a partition edge
+and the overall worst slack. It now also names the overall worst path of each
+side (``WORST`` lines), and a second session of func at FF on the same inputs
+gave::
+
+   WORST func FF hold   -107.9 ps cfg_in_valid -> u_config.ring_valid_reg/D
+
+That path lies in the top. The input is timed from the register at the
+segment's mean ``cfg_clk`` arrival, in S3 (276 ps), while the ring head's
+register is clocked at 424 ps, 161 ps of it from one long-wire buffer on the
+top's own ``cfg_clk`` tree (``wire1686``, the same cause as the clock slew in
+top_signoff_01). The top's own run put this path at -5.7 ps because it takes
+the port's budget from the top's own registers.

@@ -461,6 +461,21 @@ foreach {side delay} {setup max hold min} {
   figure ${mode}_${corner}_${side}_tns_ns [format %.4f [expr {[sta::total_negative_slack_cmd $delay] * 1e9}]]
 }
 
+# Worst path of each side, wherever it lies
+set worst_file $report_dir/$mode.$corner.worst
+file delete $worst_file
+foreach {side delay} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "no $side path to report"
+  }
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  puts [format "WORST %s %s %s %+8.1f ps %s -> %s" $mode $corner $side [get_property $path slack] \
+    [get_full_name $start] [get_full_name $end]]
+  report_checks -from $start -to $end -path_delay $delay -format full_clock_expanded -digits 1 >> $worst_file
+}
+
 # Paths across a partition edge
 # A path crosses when its start and end belong to different instances, the
 # top's own cells and ports counting as one. Slack is in the libraries' ps.
