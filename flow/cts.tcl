@@ -35,9 +35,11 @@ foreach inst [$block getInsts] {
 puts "clock tree: [llength $sram_clock_pins] SRAM clock pins held off the tree"
 
 # Register tree
-# BUFx12 throughout, with clock wires estimated on M5, keeps the insertion near 300 ps.
+# BUFx12 throughout, with clock wires estimated on M5, keeps the insertion near 300 ps. Leaf
+# clusters of 24 flops over 40 um left 68 to 70 ps of slew at a few flops at TT once routed, over
+# the 60 ps limit, so the clusters are kept to 16 flops over 30 um.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list [list BUFx12$cell_suffix] \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 -balance_levels
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -balance_levels
 repair_clock_nets
 detailed_placement
 

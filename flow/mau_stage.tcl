@@ -35,6 +35,12 @@ set macro_halo 1.08
 set pin_side_halo 2.16
 set hold_buffer_strip 3.0
 
+# Extra M5 straps over the banks. With the core straps alone a bank's M4 supply bars met one or two
+# M5 straps of each net, and the drop peaked at a bank (1.06 % of VDD). The action SRAM keeps M5
+# over it for the nets that pass above it.
+set strap_dense_macros {fakeregfile_128x64}
+set macro_strap_pitch 1.8
+
 # Scan chains run in bands from the left edge to the right edge.
 set scan_band_axis y
 set scan_ports_on_one_edge 0
@@ -48,7 +54,8 @@ source flow/stage_pins.tcl
 # banks. The banks are flush with the top and bottom edges near the middle of the width, lanes split
 # between the edges. Two or more on one edge stand back to back: the left half faces its pins (R0,
 # pins on the macro's left side) west and the right half (MY) east, each toward its own ALU. A lone
-# bank faces west at the top and east at the bottom, away from the action SRAM. The bottom banks
+# bank faces east (MY) on either edge, because its read data and write data (about 100 of its 120
+# signal pins) run to the operand and write-back registers right of it. The bottom banks
 # keep one plain channel clear of the action SRAM's pins for its drivers and hold buffers.
 proc place_partition_macros {core_box} {
   global action_sram_offset sram_pin_channel
@@ -98,7 +105,7 @@ proc place_partition_macros {core_box} {
     set index 0
     foreach inst $group {
       if {$count == 1} {
-        set orientation [expr {$edge eq "top" ? "R0" : "MY"}]
+        set orientation MY
       } else {
         set orientation [expr {$index < $count / 2 ? "R0" : "MY"}]
       }
@@ -124,8 +131,12 @@ proc place_partition_pins {die_box} {
 # Each feedthrough bit has one buffer from synthesis. Global placement put it anywhere on the
 # straight run, often at the ft_o end, so that the ft_i port drove the whole run. We fix it beside
 # its ft_i pin while the placer runs. It then drives the run to ft_o on M6, and no feedthrough
-# cell sits in the channel beside the action SRAM.
+# cell sits in the channel beside the action SRAM. That run is about 100 um (54 fF). A BUFx2 gave
+# 350 ps of slew at its end and missed the feedthrough budget by 82 ps at global route, and repair
+# left it as it was, so the buffer is a BUFx12.
 proc place_feedthrough_buffers {} {
+  global cell_suffix
+  set feed_master [[ord::get_db] findMaster BUFx12$cell_suffix]
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set rows [$block getRows]
@@ -163,6 +174,7 @@ proc place_feedthrough_buffers {} {
     if {![info exists used($row_index)]} {
       set used($row_index) $endcap_width
     }
+    $inst swapMaster $feed_master
     set width [[$inst getMaster] getWidth]
     incr used($row_index) $width
     $inst setOrient [$row getOrient]

@@ -26,10 +26,27 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macro grid
+# Macro grids
 # The SRAM supply pins are M4 bars across the macro, joined by the M5 straps that pass over it.
-define_pdn_grid -name macros -macro -cells $macro_names -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid macros -layers {M4 M5}
+# Where a level sets strap_dense_macros, those macros get M5 straps of their own at a finer pitch.
+set plain_macros $macro_names
+if {[info exists strap_dense_macros]} {
+  set plain_macros {}
+  foreach name $macro_names {
+    if {$name ni $strap_dense_macros} {
+      lappend plain_macros $name
+    }
+  }
+  define_pdn_grid -name dense_macros -macro -cells $strap_dense_macros -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid dense_macros -layer M5 -width $strap_width(M5) -spacing $strap_spacing(M5) \
+    -pitch $macro_strap_pitch -offset $strap_offset(M5)
+  add_pdn_connect -grid dense_macros -layers {M4 M5}
+  add_pdn_connect -grid dense_macros -layers {M5 M6}
+}
+if {[llength $plain_macros]} {
+  define_pdn_grid -name macros -macro -cells $plain_macros -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid macros -layers {M4 M5}
+}
 
 pdngen
 
