@@ -1,103 +1,144 @@
-# ECO on the routed partition: repair on extracted parasitics, then incremental routing
+# ECO on the routed partition: threshold-voltage swaps only, so that every wire stays as routed
 set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
+set role $::env(ROLE)
 source flow/platform.tcl
 source flow/$level.tcl
 source flow/partition_reports.tcl
 set_thread_count $::env(THREADS)
-
-read_libraries [list $slow_corner $fast_corner]
-read_db $out_dir/final.odb
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-unset_case_analysis [get_ports scan_en]
 file mkdir $out_dir/reports
-set_dont_use $dont_use_cells
+set swap_file $out_dir/reports/eco_swaps.txt
 
-# Parasitics of the final step
-# extract_parasitics in this session would drop the router's patch wires, so the ECO starts from the
-# final database and reads the SPEF that the final step wrote.
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $out_dir/final.spef
-}
-write_slack_summary $out_dir/reports/eco_slack_before.txt eco_before
+# An earlier ECO that buffered and resized on the routed database moved thousands of cells, and its
+# incremental detailed route did not converge (71,857 violations after its first iteration). A
+# swap between the kit's threshold-voltage flavours keeps the cell's outline and pins, so the
+# routed wires stay valid and no routing is needed. The repair runs in one session on extracted
+# parasitics, and the swaps are applied to a fresh copy of the routed database in a second one,
+# because extract_parasitics drops the router's patch wires from the session's database.
 
-# Each cell's place and master before the repair, and each net's pins
-set block [ord::get_db_block]
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-foreach net [$block getNets] {
-  set pins_before([$net getName]) [net_pins $net]
-}
+if {$role eq "repair"} {
+  read_libraries [list $slow_corner $fast_corner]
+  read_db $out_dir/7_route.odb
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_dont_use $dont_use_cells
+  set block [ord::get_db_block]
 
-# Repair
-# New and resized cells take estimated wires, the rest keep their extracted ones.
-remove_fillers
-set_parasitic_estimates
-set_routing_layers -signal $signal_layers(partition) -clock $clock_layers(partition)
-global_route -start_incremental
-# The configuration select registers (key_select, tag_select) drive their byte selects over long
-# nets whose slew stays under the library's limit but costs up to 250 ps. A 30% slew margin makes
-# repair_design buffer those nets.
-repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 6 -max_utilization 80 -max_buffer_percent 50
-set_dont_use $dont_use_cells
-detailed_placement
-check_placement -verbose
-
-# Wires of the changed nets
-# A net keeps its routed wires through the repair, and the wires of a moved, resized or new cell's
-# nets no longer meet its pins. The first ECO route without this step began with 660,000 violations.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {![info exists before($name)] || $before($name) ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
-      }
+  # Net names as in the final step, so that the extracted file annotates every net
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
-    dict set changed $name $net
-  }
-}
-set destroyed 0
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "eco: [dict size $changed] nets changed, $destroyed routed wires removed"
-global_route -end_incremental -congestion_report_file $out_dir/reports/eco_congestion.rpt
 
-# Routing of the changed nets
-detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco: $violations violations after detailed route"
-set antenna_nets [check_antennas -report_file $out_dir/reports/eco_antennas.txt]
+  # Extracted parasitics
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/reports/eco_before.spef
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $out_dir/reports/eco_before.spef
+  }
+  write_slack_summary $out_dir/reports/eco_slack_before.txt eco_before
 
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [$inst getMaster]
+  }
 
-set channel [open $out_dir/reports/eco_summary.txt w]
-puts $channel "route_violations $violations"
-puts $channel "antenna_nets $antenna_nets"
-close $channel
-write_db $out_dir/8_eco.odb
+  # Setup
+  # The resizer's global router callback needs a started incremental route, or it crashes on the
+  # first swap. Buffering, pin swaps, cloning and sizing are all off.
+  set_parasitic_estimates
+  set_routing_layers -signal $signal_layers(partition) -clock $clock_layers(partition)
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_size_down -skip_buffer_removal -skip_last_gasp
+
+  # A swap that changed a cell's width is taken back.
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set old $before([$inst getName])
+    if {[$inst getMaster] ne $old && [[$inst getMaster] getWidth] != [$old getWidth]} {
+      replace_cell [$inst getName] [$old getName]
+      incr reverted
+    }
+  }
+  puts "eco: $reverted swaps that changed a width taken back"
+
+  # Hold
+  # A hold miss between flops gets the launching flop in a slower flavour (SL to L to R), kept only
+  # while setup still passes at the slow corner.
+  set flavours [list $vt_tag(SLVT) $vt_tag(LVT) $vt_tag(RVT)]
+  # Path objects go stale once a cell is replaced, so the flops are listed first.
+  set launchers {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $start] getInst]
+    if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      dict set launchers [get_full_name [get_cells -of_objects $start]] [[$inst getMaster] getName]
+    }
+  }
+  set held 0
+  dict for {name master} $launchers {
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem tag]} {
+      continue
+    }
+    set index [lsearch $flavours $tag]
+    if {$index < 0 || $index == [llength $flavours] - 1} {
+      continue
+    }
+    set slower $stem[lindex $flavours [expr {$index + 1}]]
+    if {[[ord::get_db] findMaster $slower] eq "NULL"} {
+      continue
+    }
+    set setup_before [sta::worst_slack_cmd max]
+    replace_cell [get_cells $name] $slower
+    set setup_after [sta::worst_slack_cmd max]
+    if {$setup_after < 0 && $setup_after < $setup_before} {
+      replace_cell [get_cells $name] $master
+      continue
+    }
+    incr held
+  }
+  puts "eco: $held flops swapped to a slower flavour for hold"
+  global_route -end_incremental
+
+  # Swaps, one line a cell
+  set channel [open $swap_file w]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $before([$inst getName])} {
+      puts $channel "[$inst getName] [[$inst getMaster] getName]"
+      incr count
+    }
+  }
+  close $channel
+  puts "eco: $count cells swapped"
+  write_slack_summary $out_dir/reports/eco_slack_estimate.txt eco_after
+} elseif {$role eq "apply"} {
+  read_db $out_dir/7_route.odb
+  set block [ord::get_db_block]
+  set channel [open $swap_file]
+  set count 0
+  while {[gets $channel line] >= 0} {
+    lassign [split $line " "] name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "eco: cannot apply $line"
+    }
+    if {[$master getWidth] != [[$inst getMaster] getWidth]} {
+      error "eco: $line would change the cell's width"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $channel
+  puts "eco: $count swaps applied"
+  write_db $out_dir/8_eco.odb
+} else {
+  error "eco: ROLE is $role, not repair or apply"
+}

@@ -96,14 +96,15 @@ build/$(1)/7_route.inputs: flow-force build/$(1)/6_groute.odb $(FLOW_COMMON) flo
 build/$(1)/7_route.odb: build/$(1)/7_route.inputs
 	$$(call flow_openroad,$(1),flow/route.tcl,7_route)
 
-# The ECO round is not in the chain yet: its detailed route began with 375,000 violations.
-build/$(1)/8_eco.inputs: flow-force build/$(1)/final.odb $(FLOW_COMMON) flow/eco.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
+# ECO: threshold-voltage swaps chosen on extracted parasitics, then applied to the routed database
+build/$(1)/8_eco.inputs: flow-force build/$(1)/7_route.odb $(FLOW_COMMON) flow/eco.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	$$(flow_stamp)
 
 build/$(1)/8_eco.odb: build/$(1)/8_eco.inputs
-	$$(call flow_openroad,$(1),flow/eco.tcl,8_eco)
+	$$(call flow_openroad,$(1),flow/eco.tcl,8_eco_repair,ROLE=repair)
+	$$(call flow_openroad,$(1),flow/eco.tcl,8_eco_apply,ROLE=apply)
 
-build/$(1)/final.inputs: flow-force build/$(1)/7_route.odb $(FLOW_COMMON) flow/final.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
+build/$(1)/final.inputs: flow-force build/$(1)/8_eco.odb $(FLOW_COMMON) flow/final.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	$$(flow_stamp)
 
 build/$(1)/final.odb: build/$(1)/final.inputs
