@@ -352,9 +352,14 @@ that pass above the SRAM. Global route overflowed on M3 and M5 in that
 channel at 10.8 um (3,597 overflows) and at 24 um (947), and routed clean at
 36 um (run partition_groute_02). Each feedthrough bit has one buffer, fixed
 beside its ``ft_i`` pin during global placement, which drives the run to
-``ft_o`` on M6, so no feedthrough cell sits in that channel. The banks sit near the middle of the width: lane 0 at the top with its
-pins facing west, lane 1 at the bottom facing east, 12 um from the SRAM's pin
-edge. Macro halos are 2.16 um on the pin side and 1.08 um elsewhere, with a
+``ft_o`` on M6, so no feedthrough cell sits in that channel. That buffer is
+a BUFx12, because the run is about 100 um (54 fF). The banks sit near the
+middle of the width, lane 0 at the top and lane 1 at the bottom 12 um from
+the SRAM's pin edge, and both face east (MY). About 100 of a bank's 120
+signal pins carry read and write data to and from the operand and write-back
+registers, which stand right of the banks. Each bank has M5 supply straps of
+its own at 1.8 um, because the core's straps at 5.4 um left the drop peaking
+at a bank (run partition_route_02). Macro halos are 2.16 um on the pin side and 1.08 um elsewhere, with a
 3 um soft blockage beyond each pin edge for hold buffers: the kit's SRAM
 views ask 50 ps of hold, about five BUFx2 an input, which needs about 96 um2
 against a 140 um2 strip. Every macro stands 0.024 um above the core edge, so

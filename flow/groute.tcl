@@ -78,18 +78,23 @@ write_timing_paths $out_dir/reports/groute_timing_before.txt
 set repair_overflow_limit 100
 # Routed wires came out longer than their global routes, and the final slews exceeded 320 ps at
 # 142 (stage) and 284 (hub) pins, setup by up to 25 ps more and hold at FF by up to 24 ps more. The
-# repair here keeps margins of 20 ps of slew, 10 ps of setup and 10 ps of hold for that. A hold
-# margin of 20 ps took about 5,000 hold buffers in each partition, mostly on scan paths, and the
-# hub's global route then overflowed by 15,286.
+# repair here keeps margins of 20 ps of slew, 10 ps of setup and 10 ps of hold for that, unless a
+# level sets its own. A hold margin of 20 ps took about 5,000 hold buffers in each partition, mostly
+# on scan paths, and the hub's global route then overflowed by 15,286.
+foreach {name value} {groute_slew_margin 20 groute_setup_margin 10 groute_hold_margin 10} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 if {$overflow <= $repair_overflow_limit} {
-  repair_design -slew_margin 20
+  repair_design -slew_margin $groute_slew_margin
   detailed_placement
   global_route -congestion_iterations 20 -allow_congestion \
     -congestion_report_file $out_dir/reports/groute_congestion_design.rpt
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 10
+  repair_timing -setup -setup_margin $groute_setup_margin
   unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin 10 -max_utilization 80 -max_buffer_percent 50
+  repair_timing -hold -hold_margin $groute_hold_margin -max_utilization 80 -max_buffer_percent 50
   set_dont_use $dont_use_cells
   detailed_placement
   tee -variable route_log [list global_route -congestion_iterations 20 -allow_congestion -verbose \

@@ -34,6 +34,15 @@ set scan_ports_on_one_edge 1
 # Placement
 set place_density 0.62
 
+# Global route repair
+# With the stage's margins (20 ps of slew, 10 ps of setup and hold) the hub's global route went from
+# 121 overflows after repair to 970, and its detailed route stopped at 54 violations
+# (partition_route_02). The hub keeps the margins of its first pass, which routed clean, and leaves
+# setup to the ECO stage.
+set groute_slew_margin 0
+set groute_setup_margin 0
+set groute_hold_margin 6
+
 source flow/stage_pins.tcl
 
 # The two queue SRAMs stand back to back, flush with the bottom edge at the middle of the width.

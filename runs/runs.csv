@@ -47,3 +47,13 @@ top_channels_01g,2026-12-21,9c82940 + top scripts of its commit,mau_top,global r
 top_channels_01h,2026-12-21,9c82940 + top scripts of its commit,mau_top,global route (scratch),,,,127854,,,,"corner 11.5, corridor 14 um, routed views"
 top_channels_01i,2026-12-21,9c82940 + top scripts of its commit,mau_top,global route (scratch),,,,153452,,,,"corner and corridor 11.5 um, routed views, the session's final flow"
 top_route_01b,2026-12-21,9c82940 + top scripts of its commit,mau_top,GDS,0.042,0.000,0.001,0,0,706.3,5429,"channels 16/19 um, routed views, hold margin 30 ps at global route; detailed route 37 min, 11.6 GB peak; antennas 0; merged GDS with only the fakeram/fakeregfile cells empty; hold WNS SS +0.035"
+top_signoff_01,2026-12-21,23f38aa,mau_top,signoff (both modes),0.050,0.000,-0.006,,44660,706.3,,"signoff on top_route_01 with the partitions of partition_route_01: V6 spacing in the rail stacks, cfg_clk slew 168 ps, 1215 unbuffered ports, 45 slew pins, 679 unlisted crossings"
+flat_timing_01,2026-12-21,cc8082a,assembly,flat timing (extracted),-0.185,-19.559,-0.108,,,,,"first routed set; worst hold at FF cfg_in_valid into the ring head behind a long-wire buffer on the top's cfg_clk tree; crossings: hold -47.2 ps at FF"
+partition_route_02,2026-12-21,64504f1,mau_stage,ECO and final (extracted),0.006,0.000,-0.002,6,0,8153,34260,"banks face east, bank straps, BUFx12 feedthroughs, 16/30 clock clusters, repair margins 20/10/10 ps; route 34 min to 0 violations; -66 ps before the ECO's 212 swaps"
+partition_route_02,2026-12-21,415bc6d,mau_hub,detailed route (stopped),-0.084,-1.943,-0.021,970,54,,,"global route 50 overflows before repair and 970 after; detailed route stopped after 27 iterations at 54 violations; no database"
+signoff_stage_02,2026-12-21,64504f1,mau_stage,signoff (both modes),0.000,0.000,-0.002,,0,,,"23 checks pass; open: hold -1.8 ps at FF on one path, clock slew 61.6 ps, 48 slew pins, VSS drop 1.03%"
+signoff_hub_02,2026-12-21,64504f1,mau_hub,signoff (both modes),-0.189,-8.084,-0.018,,0,,,"on the database of partition_route_01; mutants 27/30 and 20/20, structure and crossings pass; open: slack, clocks, electrical"
+top_route_02,2026-12-21,64504f1,mau_top,GDS and abstract,-0.011,-0.011,-0.022,0,0,,6468,"new stage views, hub of partition_route_01; route 20 min to 0 violations; hold at FF -22.2 ps (TNS -4.09 ns) on the PHV inputs into the hub after the clock drift"
+flat_timing_02,2026-12-21,64504f1,assembly,flat timing (extracted),-0.185,-7.919,-0.021,,,,,"this landing's set; crossings: setup -41.3 ps at SS (scan_in into the hub), hold -13.3 ps at FF (in_phv into the hub)"
+top_signoff_02,2026-12-21,64504f1,mau_top,signoff (both modes),-0.011,-0.011,-0.024,,0,849.1,6468,"23 checks pass, DRC among them; open: hold at FF on 407 PHV inputs into the hub, 4 slew pins, top drop 2.04/2.10%, levels (partitions fail), channel fault not judged"
+own_checks_02,2026-12-21,64504f1,assembly,own checks,,,,,,,207068,"four-state, SLVT 4.9%, IR sum 2.47/2.73%, scan shift of every chain (stage, hub, 157 through the assembly) pass; channels 16/19 um and clock spread 122.6 ps fail"

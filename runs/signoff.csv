@@ -22,34 +22,34 @@ mau_stage,bench_stale_return_cycles,4
 mau_stage,bench_throughput_mpps,1000
 mau_stage,bench_workload_from_ns,9840.5
 mau_stage,bench_workload_to_ns,12511.5
-mau_stage,cell_area_um2,5751.98
+mau_stage,cell_area_um2,5968.98
 mau_stage,core_area_um2,11957.9
 mau_stage,die_area_um2,12436.6
 mau_stage,excepted_endpoints,4284
 mau_stage,exceptions,10
-mau_stage,hold_slack_ns,-0.003971
+mau_stage,hold_slack_ns,-0.001792
 mau_stage,max_delays_ns,1
 mau_stage,period_ns,1
-mau_stage,power_mw,38.2884
-mau_stage,setup_slack_ns,-0.064179
+mau_stage,power_mw,39.436
+mau_stage,setup_slack_ns,0.005548
 mau_stage,synth_cells,31983
 mau_stage,timed_endpoints,33278
-mau_stage,wire_length_um,441510
+mau_stage,wire_length_um,441155
 mau_top,bench_ring_write_cycles,5
 mau_top,bench_stale_return_cycles,4
 mau_top,bench_throughput_mpps,1000
 mau_top,bench_workload_from_ns,9840.5
 mau_top,bench_workload_to_ns,12511.5
-mau_top,cell_area_um2,706.299
+mau_top,cell_area_um2,849.139
 mau_top,core_area_um2,148730
 mau_top,die_area_um2,150503
 mau_top,excepted_endpoints,412
 mau_top,exceptions,10
-mau_top,hold_slack_ns,-0.005654
+mau_top,hold_slack_ns,-0.02381
 mau_top,max_delays_ns,1
 mau_top,period_ns,1
-mau_top,power_mw,3.46138
-mau_top,setup_slack_ns,0.049548
+mau_top,power_mw,184.68
+mau_top,setup_slack_ns,-0.01136
 mau_top,synth_cells,1752
 mau_top,timed_endpoints,12502
-mau_top,wire_length_um,315858
+mau_top,wire_length_um,313658
