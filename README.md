@@ -17,8 +17,9 @@ flow to GDS and through a full `signoff run` in both modes (`func`,
 parasitics. No level passes yet. Every miss stands in `signoff/pending` with
 its figure and cause, and the list below repeats them. The figures come from
 the runs named in each row (`runs/runs.csv`, `runs/*.rst`,
-`runs/signoff_*.txt`), built with the scripts of this landing except where a
-row says otherwise. The hub in every figure, the assembly's included, is the
+`runs/signoff_*.txt`). The stage and the top were built with the scripts of
+commit 64504f1, which this landing's flow scripts match except for the hub's
+repair margins. The hub in every figure, the assembly's included, is the
 one of partition_route_01 (scripts of commit 598b8d2), because its second
 pass did not finish routing in this landing.
 
