@@ -31,7 +31,7 @@ pass did not finish routing in this landing.
 | hold, SS and FF, 10 ps uncertainty | no violation | stage -1.8 ps at FF (one scan path); hub -18 ps at FF (21 scan paths); top -23.8 ps at FF (407 PHV inputs into the hub); flat -21.2 ps | same | missed |
 | slew | Liberty's 320 ps | stage 48 pins over at SS, hub 284, top 4 | same | missed |
 | clock slew at TT | 60 ps | stage 61.6 ps on 4 pins, hub 70 ps on 3 pins, top met | same | missed |
-| routing, DRC, LVS trace | clean | router: 0 violations on every level; signoff routing, DRC and LVS clean on both partitions; top: see the open items | partition_route_01, partition_route_02, top_route_02, signoff runs | met on the partitions |
+| routing, DRC, LVS trace | clean | router: 0 violations on every level; signoff routing, DRC and LVS clean on every level (the kit has no LVS deck, so LVS is a trace of the metal to the cells' pins) | partition_route_01, partition_route_02, top_route_02, signoff runs | met |
 | cells | about 126,000 | 167,655 after synthesis (4 x 31,986 + 37,959 + 1,752); 207,068 placed cells over the assembly with taps and port buffers | synth_salu_01, own `slvt_share.sh` | above plan with `SALU_COUNT` 2, the lowest accepted value |
 | SRAM macros | 22 | 14 (4 x 3 + 2), from `SALU_COUNT` 2 | synth_salu_01 | follows the cell count |
 | throughput | 1000 Mpps | 1000 Mpps | bench `workload` | met |
@@ -101,8 +101,8 @@ What is closed: the specification and interface (`doc/`), the review table,
 both Murphi models, the reference model and bench (12 runs), coverage and
 mutants on every level, the four-state and scan shift simulations, the SLVT
 share, the summed IR drop, the floorplan and placement checks of CI, every
-level routed without a router violation, and, for both partitions, DRC, LVS,
-equivalence, crossings and structure.
+level routed without a router violation, and, on every level, DRC, LVS,
+equivalence, gate-level simulation, crossings and structure.
 
 What is open:
 
