@@ -57,3 +57,5 @@ top_route_02,2026-12-21,64504f1,mau_top,GDS and abstract,-0.011,-0.011,-0.022,0,
 flat_timing_02,2026-12-21,64504f1,assembly,flat timing (extracted),-0.185,-7.919,-0.021,,,,,"this landing's set; crossings: setup -41.3 ps at SS (scan_in into the hub), hold -13.3 ps at FF (in_phv into the hub)"
 top_signoff_02,2026-12-21,64504f1,mau_top,signoff (both modes),-0.011,-0.011,-0.024,,0,849.1,6468,"23 checks pass, DRC among them; open: hold at FF on 407 PHV inputs into the hub, 4 slew pins, top drop 2.04/2.10%, levels (partitions fail), channel fault not judged"
 own_checks_02,2026-12-21,64504f1,assembly,own checks,,,,,,,207068,"four-state, SLVT 4.9%, IR sum 2.47/2.73%, scan shift of every chain (stage, hub, 157 through the assembly) pass; channels 16/19 um and clock spread 122.6 ps fail"
+partition_route_03,2026-12-21,2e2f884,mau_hub,ECO and final (extracted),0.005,0.000,-0.003,109,0,11925,,"first pass's repair margins, 16/30 clock clusters; route 43 min to 0 violations; -87 ps before the ECO's 169 swaps and 9 hold swaps; port registers within 31.7 ps"
+signoff_hub_03,2026-12-21,2e2f884,mau_hub,signoff (both modes),0.000,0.000,-0.003,,0,,,"24 checks pass; open: hold -3.2 ps at FF on 2 scan paths, clock slew 78.5 ps on 2 pins, 170 slew pins; not yet under the top"

@@ -18,19 +18,21 @@ parasitics. No level passes yet. Every miss stands in `signoff/pending` with
 its figure and cause, and the list below repeats them. The figures come from
 the runs named in each row (`runs/runs.csv`, `runs/*.rst`,
 `runs/signoff_*.txt`). The stage and the top were built with the scripts of
-commit 64504f1, which this landing's flow scripts match except for the hub's
-repair margins. The hub in every figure, the assembly's included, is the
-one of partition_route_01 (scripts of commit 598b8d2), because its second
-pass did not finish routing in this landing.
+commit 64504f1, the hub's third pass with those of 2e2f884, which this
+landing's flow scripts match. The hub in every figure, the assembly's included, is the
+one of partition_route_01 (scripts of commit 598b8d2). The hub's third
+pass, which the landed scripts build, routed and passed its own sign-off run
+with setup met (partition_route_03, signoff_hub_03), too late to be placed
+under the top in this landing.
 
 ## Targets and results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage met after the ECO; hub -189 ps (257 endpoints, tag_select into the tag hash); top -11.4 ps on one scan output in functional mode; flat -184.7 ps (the hub's path) | signoff_stage_02, signoff_hub_02, top_signoff_02, flat_timing_02 | missed |
-| hold, SS and FF, 10 ps uncertainty | no violation | stage -1.8 ps at FF (one scan path); hub -18 ps at FF (21 scan paths); top -23.8 ps at FF (407 PHV inputs into the hub); flat -21.2 ps | same | missed |
-| slew | Liberty's 320 ps | stage 48 pins over at SS, hub 284, top 4 | same | missed |
-| clock slew at TT | 60 ps | stage 61.6 ps on 4 pins, hub 70 ps on 3 pins, top met | same | missed |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage and hub met after the ECO; top -11.4 ps on one scan output in functional mode; flat -184.7 ps, on the first pass's hub under the top | signoff_stage_02, signoff_hub_03, top_signoff_02, flat_timing_02 | missed at the top |
+| hold, SS and FF, 10 ps uncertainty | no violation | stage -1.8 ps at FF (one scan path); hub -3.2 ps at FF (2 scan paths); top -23.8 ps at FF (407 PHV inputs into the hub); flat -21.2 ps | same | missed |
+| slew | Liberty's 320 ps | stage 48 pins over at SS, hub 170, top 4 | same | missed |
+| clock slew at TT | 60 ps | stage 61.6 ps on 4 pins, hub 78.5 ps on 2 pins, top met | same | missed |
 | routing, DRC, LVS trace | clean | router: 0 violations on every level; signoff routing, DRC and LVS clean on every level (the kit has no LVS deck, so LVS is a trace of the metal to the cells' pins) | partition_route_01, partition_route_02, top_route_02, signoff runs | met |
 | cells | about 126,000 | 167,655 after synthesis (4 x 31,986 + 37,959 + 1,752); 207,068 placed cells over the assembly with taps and port buffers | synth_salu_01, own `slvt_share.sh` | above plan with `SALU_COUNT` 2, the lowest accepted value |
 | SRAM macros | 22 | 14 (4 x 3 + 2), from `SALU_COUNT` 2 | synth_salu_01 | follows the cell count |
@@ -46,7 +48,7 @@ pass did not finish routing in this landing.
 | four-state reset | no control output unknown after reset | every sampled control output known | own `four_state.sh` | met |
 | bench, 12 runs | all pass | 12 of 12 on the RTL and the netlists of every level | signoff `bench`, `gatesim` | met |
 | coverage | 90% lines and branches | pass, in CI | signoff `coverage` | met |
-| mutants | 85% of 30, 70% of 20 | top 28 of 30; hub 27 of 30 and 20 of 20; stage pass | signoff `mutants` | met |
+| mutants | 85% of 30, 70% of 20 | top 28 of 30; hub 27 of 30 and 20 of 20; stage pass | signoff `mutants` (signoff_hub_02, top_signoff_02) | met |
 | consistency models | pass | 7 configurations and 11 counterexample runs pass | `make model` | met |
 
 Cell counts are Yosys and OpenROAD counts of kit cells. The SRAM views are
@@ -106,13 +108,14 @@ equivalence, gate-level simulation, crossings and structure.
 
 What is open:
 
-- Hub timing: setup -189 ps at SS on the tag select paths, hold -18 ps at FF,
-  284 slew pins, port registers of the queue head 86 ps from the mean clock
-  arrival and 70 ps of clock slew. The hub of this landing predates the ECO
-  stage. Its second pass with the stage's repair margins overflowed by 970
-  after repair at global route and its detailed route stopped at 54
-  violations (partition_route_02); the hub now keeps its first pass's
-  margins and leaves setup to the ECO, which has not been run on it yet.
+- Hub: the third pass (partition_route_03) meets setup after the ECO and
+  keeps its port registers within 32 ps of the mean, but misses hold by
+  3.2 ps at FF on two scan paths, clock slew by 18.5 ps on two pins and slew
+  on 170 pins. Its second pass, with the stage's repair margins, overflowed
+  by 970 after repair at global route and did not route, so the hub keeps
+  its first pass's margins. The top of this landing still carries the first
+  pass's hub (setup -189 ps, signoff_hub_02), so the top and flat timing
+  must be run again on the new hub.
 - Stage: hold -1.8 ps at FF on one scan path, 48 slew pins, clock slew
   61.6 ps at TT and a drop of 1.03% on VSS against its 1.0% share. The ECO
   stage swaps threshold-voltage flavours only, so it changes no wire and
