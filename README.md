@@ -18,8 +18,10 @@ parasitics. No level passes yet. Every miss stands in `signoff/pending` with
 its figure and cause, and the list below repeats them. The figures come from
 the runs named in each row (`runs/runs.csv`, `runs/*.rst`,
 `runs/signoff_*.txt`). The stage and the top were built with the scripts of
-commit 64504f1, the hub's third pass with those of 2e2f884, which this
-landing's flow scripts match. The hub in every figure, the assembly's included, is the
+commit 64504f1, the hub's third pass with those of 2e2f884. This landing's
+flow scripts match them, except that the repair margins at global route have
+become per-level settings, with the stage's values as the defaults, so make
+runs the stage again from its global route. The hub in every figure, the assembly's included, is the
 one of partition_route_01 (scripts of commit 598b8d2). The hub's third
 pass, which the landed scripts build, routed and passed its own sign-off run
 with setup met (partition_route_03, signoff_hub_03), too late to be placed
