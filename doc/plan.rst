@@ -470,8 +470,22 @@ clock pin through the top's tree. Inside a partition the SRAM clock pins are
 taken off the macro tree and hung on the register tree, delay stages are put
 ahead of clock gates whose flops arrive early, and the port registers stay
 within 30 ps of the mean arrival, as the kit's sign-off asks (run
-partition_groute_01). The top's own tree, balanced against the partitions'
-insertion delay, is not built yet.
+partition_groute_01). A leaf buffer that also drives a bank's two clock pins
+(25 fF each) is enlarged by the partition's ECO stage when its flops see more
+than 55 ps of slew at TT.
+
+The top builds its own register tree with the tree builder and gives every
+partition clock pin, and every partition's reset register, a feed of its own:
+a chain of BUFx12 from the clock port along the channels, one every 60 um.
+Delay stages in the smaller BUFx4f stand at the head of a feed, or at the root
+of the top's own tree when the partitions come later than the top's flops.
+The tree step counts the stages on placement estimates, against the insertion
+delay that each partition's timing view gives its clock pin. Once routed and
+extracted, the top's own tree came out 44 ps faster than estimated
+(top_route_02), so the ECO stage of the top measures every feed again on the
+extracted wires and changes the stages at both corners at once. The
+partitions' trees and the top's scale apart between SS and FF by up to 35 ps
+on the hub, so a feed is set where the worse of its two corners is smallest.
 
 Clock arrivals across the levels follow from the hold budgets. At FF a port
 register (scan flop, 25 ps clock to output less the 5% early derate) and its

@@ -15,9 +15,13 @@ set swap_file $out_dir/reports/eco_swaps.txt
 # routed wires stay valid and no routing is needed. The repair runs in one session on extracted
 # parasitics, and the swaps are applied to a fresh copy of the routed database in a second one,
 # because extract_parasitics drops the router's patch wires from the session's database.
+# An ECO that added buffers and hold cells with every other cell locked, and routed their nets
+# incrementally, routed to 0 violations, but the incremental global route sent nets along M2 at up
+# to five times their length: one select net grew from 12.5 to 42.7 fF, the stage missed setup by
+# 245 ps, and the hub's rerouted clock nets cost it 205 ps of hold (partition_eco_01).
 
 if {$role eq "repair"} {
-  read_libraries [list $slow_corner $fast_corner]
+  read_libraries
   read_db $out_dir/7_route.odb
   set ::clock_tree_built 1
   read_sdc constraints/$level.func.sdc
@@ -36,7 +40,7 @@ if {$role eq "repair"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/reports/eco_before.spef
-  foreach corner [list $slow_corner $fast_corner] {
+  foreach corner $corner_names {
     read_spef -corner $corner $out_dir/reports/eco_before.spef
   }
   write_slack_summary $out_dir/reports/eco_slack_before.txt eco_before
@@ -64,6 +68,66 @@ if {$role eq "repair"} {
     }
   }
   puts "eco: $reverted swaps that changed a width taken back"
+
+  # Clock leaves
+  # A bank's two clock pins load a leaf buffer with 50 fF on top of its flops, which left 62 ps of
+  # slew at typical on that leaf's flops against 60. A tree buffer whose sinks see more than 55 ps
+  # at typical takes the fastest flavour of its size.
+  set fastest $vt_tag(SLVT)
+  proc fastest_flavour {master_name} {
+    global fastest
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master_name -> stem tag] || $tag eq $fastest} {
+      return ""
+    }
+    set master [[ord::get_db] findMaster $stem$fastest]
+    if {$master eq "NULL" || [$master getWidth] != [[[ord::get_db] findMaster $master_name] getWidth]} {
+      return ""
+    }
+    return $stem$fastest
+  }
+  set typical_scenes [list [sta::find_scene $typical_corner]]
+  set leaves 0
+  foreach cell [get_cells clkbuf_*] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set worst [expr {max($worst, [$vertex slew_scenes_string $edge $typical_scenes max 0 3])}]
+        }
+      }
+    }
+    set faster [fastest_flavour [get_property [get_lib_cells -of_objects $cell] name]]
+    if {$worst > 55.0 && $faster ne ""} {
+      replace_cell $cell $faster
+      incr leaves
+    }
+  }
+  puts "eco: $leaves clock tree buffers swapped to $fastest for slew at typical"
+
+  # Slew
+  # A driver whose net misses the slew limit at the slow corner takes the fastest flavour. A long
+  # wire's slew is mostly its own and stays.
+  tee -variable slew_report -quiet [list report_check_types -max_slew -scenes $slow_corner -violators]
+  set drivers 0
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set faster [fastest_flavour [get_property [get_lib_cells -of_objects $cell] name]]
+      if {$faster ne ""} {
+        replace_cell $cell $faster
+        incr drivers
+      }
+    }
+  }
+  puts "eco: $drivers drivers swapped to $fastest for slew"
 
   # Hold
   # A hold miss between flops gets the launching flop in a slower flavour (SL to L to R), kept only

@@ -42,7 +42,7 @@ define top_image
 endef
 
 .PHONY: top-force synth-mau_top views-mau_top floorplan-mau_top pdn-mau_top place-mau_top cts-mau_top groute-mau_top \
-  route-mau_top gds-mau_top abstract-mau_top ir-mau_top
+  route-mau_top eco-mau_top gds-mau_top abstract-mau_top ir-mau_top
 top-force:
 
 # Synthesis
@@ -138,8 +138,19 @@ $(TOP_BUILD)/7_route.stamp: $(TOP_BUILD)/6_groute.odb constraints/mau_top.func.s
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/7_route.stamp
 	$(call top_run,$(TOP_OPENROAD) flow/top_route.tcl,7_route)
 
+# ECO: partition clock feeds balanced on extracted parasitics by flavour swaps of their delay stages
+$(TOP_BUILD)/8_eco.stamp: $(TOP_BUILD)/7_route.odb constraints/mau_top.func.sdc $(TOP_TREE_VIEWS) \
+    flow/top_eco.tcl flow/top_common.tcl flow/platform.tcl top-force
+	$(top_stamp)
+
+$(TOP_BUILD)/8_eco.odb: $(TOP_BUILD)/8_eco.stamp
+	$(call top_run,env ROLE=repair $(TOP_OPENROAD) flow/top_eco.tcl,8_eco_repair)
+	$(call top_run,env ROLE=apply $(TOP_OPENROAD) flow/top_eco.tcl,8_eco_apply)
+
+eco-mau_top: $(TOP_BUILD)/8_eco.odb
+
 # Final database, DEF and netlist, then extraction and timing
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/7_route.odb constraints/mau_top.func.sdc $(TOP_TREE_VIEWS) \
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/8_eco.odb constraints/mau_top.func.sdc $(TOP_TREE_VIEWS) \
     flow/top_final.tcl flow/top_common.tcl flow/platform.tcl top-force
 	$(top_stamp)
 

@@ -163,3 +163,59 @@ proc partition_reset_chain {inst} {
   }
   error "[$inst getName]/rst_n is not driven by a register of its own"
 }
+
+# Chains of clock buffers
+# One buffer at each point, in series from the upstream net, with the loads moved to the last one.
+# A chain along a route takes BUFx12. Delay stages, which stand together and drive only the next
+# stage, take the smaller delay buffer: 13 root stages and the heads of ten feeds in BUFx12 beside
+# the clock ports made the top's worst supply drop there (top_signoff_02).
+# A net never takes its buffer's name, because SPEF readers then take its nodes for the buffer's pins.
+proc insert_chain {prefix upstream loads points {master ""}} {
+  global block buffer_master chain_count
+  if {![info exists chain_count]} {
+    set chain_count 0
+  }
+  if {$master eq ""} {
+    set master $buffer_master
+  }
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set made {}
+  set net $upstream
+  foreach point $points {
+    lassign $point x y
+    set name "${prefix}_$chain_count"
+    incr chain_count
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {[ord::microns_to_dbu $x] - $width / 2}] [expr {[ord::microns_to_dbu $y] - $height / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend made $buffer
+    set net $output
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return $made
+}
+
+proc remove_stage {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach load $loads {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbNet_destroy $output
+}

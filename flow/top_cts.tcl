@@ -19,6 +19,7 @@ set_dont_use $dont_use_cells
 set db [ord::get_db]
 set block [ord::get_db_block]
 set buffer_master [$db findMaster BUFx12$cell_suffix]
+set delay_master [$db findMaster BUFx4f$cell_suffix]
 
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
@@ -73,54 +74,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list [list BUFx12$cell_su
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -balance_levels
 repair_clock_nets -max_wire_length 50
 detailed_placement
-
-# Chains of clock buffers
-# One BUFx12 at each point, in series from the upstream net, with the loads moved to the last one.
-# A net never takes its buffer's name, because SPEF readers then take its nodes for the buffer's pins.
-set chain_count 0
-proc insert_chain {prefix upstream loads points} {
-  global block buffer_master chain_count
-  set width [$buffer_master getWidth]
-  set height [$buffer_master getHeight]
-  set made {}
-  set net $upstream
-  foreach point $points {
-    lassign $point x y
-    set name "${prefix}_$chain_count"
-    incr chain_count
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {[ord::microns_to_dbu $x] - $width / 2}] [expr {[ord::microns_to_dbu $y] - $height / 2}]
-    $buffer setPlacementStatus PLACED
-    lappend made $buffer
-    set net $output
-  }
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
-  }
-  return $made
-}
-
-proc remove_stage {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      lappend loads $iterm
-    }
-  }
-  odb::dbInst_destroy $buffer
-  foreach load $loads {
-    $load disconnect
-    $load connect $input
-  }
-  odb::dbNet_destroy $output
-}
 
 # Free grid of the channels
 # A grid cell is free where the top has rows, so a feed runs where its buffers can stand: through
@@ -266,7 +219,7 @@ proc shift_feed {pin_name stages} {
     set first [lindex $chain 0]
     set upstream [[$first findITerm A] getNet]
     set chain [concat [insert_chain clock_feed $upstream [list [$first findITerm A]] \
-      [lrepeat $stages [dict get $feed start]]] $chain]
+      [lrepeat $stages [dict get $feed start]] $delay_master] $chain]
   } else {
     if {-$stages > [dict get $feed delay]} {
       error "clock tree: $pin_name has [dict get $feed delay] delay stages, not [expr {-$stages}]"
@@ -283,8 +236,13 @@ proc shift_feed {pin_name stages} {
 # Balance
 # A feed can only add delay, so where a partition's flops come later than the top's, the top's own
 # tree is delayed at its root by whole stages first. Each feed then takes the stages that bring its
-# partition's flops within about half a stage of the top's mean at the slow corner. The stage
+# partition's flops within about half a stage of its target at the slow corner. The stage
 # delay is measured on the root's stages, and later rounds take out what the estimate missed.
+# Routed and extracted, the partitions' clk flops came 34 to 67 ps later against the top's at SS
+# than this step had set them (top_route_02), mostly because the top's own tree came out 44 ps
+# faster than its placement estimate. The clk feeds are therefore set 45 ps early here, and the ECO
+# stage trims what is left. The cfg_clk feeds moved by under 20 ps and aim at the mean.
+set feed_targets [dict create clk -45e-12 cfg_clk 0.0]
 set stage_delay 22e-12
 set root_stages {}
 set changed 1
@@ -309,13 +267,13 @@ for {set round 0} {$round < 5} {incr round} {
   set wanted {}
   set root_lack {}
   dict for {pin_name feed} $feeds {
-    set offset [dict get $offsets $pin_name]
+    set offset [expr {[dict get $offsets $pin_name] - [dict get $feed_targets [dict get $feed clock]]}]
     set stages [expr {int(round(-$offset / $stage_delay))}]
     if {abs($offset) < 0.6 * $stage_delay} {
       set stages 0
     }
     dict set wanted $pin_name $stages
-    puts [format "clock tree: round %d %s %+.1f ps from the top's mean, %+d stages" $round $pin_name \
+    puts [format "clock tree: round %d %s %+.1f ps from its target, %+d stages" $round $pin_name \
       [expr {$offset * 1e12}] $stages]
     set lack [expr {-($stages + [dict get $feed delay])}]
     set clock_name [dict get $feed clock]
@@ -338,7 +296,7 @@ for {set round 0} {$round < 5} {incr round} {
         }
       }
       set start [nearest_point $port_name]
-      lappend root_stages {*}[insert_chain clock_root $port_net $loads [lrepeat $stages $start]]
+      lappend root_stages {*}[insert_chain clock_root $port_net $loads [lrepeat $stages $start] $delay_master]
       dict set root_before $clock_name [list [dict get $means $clock_name $slow_corner] $stages]
       puts "clock tree: $clock_name root delayed by $stages stages"
     }
@@ -363,6 +321,10 @@ if {$changed} {
 }
 puts "clock tree: [llength $root_stages] root stages, stage delay [format %.1f [expr {$stage_delay * 1e12}]] ps"
 
+# The feeds are balanced again on extracted parasitics once the top is routed (flow/top_eco.tcl):
+# routed and extracted, the top's own tree came out 44 ps faster than its placement estimate and
+# the partitions 40 to 156 ps after the top's flops (top_route_02).
+
 # Port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc constraints/mau_top.func.sdc
@@ -377,54 +339,6 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-# Port paths of the partitions
-# A view's figure is not always the mean of the partition's port registers: the routed hub's
-# reads 80 ps above its flops' mean, and its scan inputs then missed setup while its outputs had
-# 160 ps to spare. Where the worse of the two sides of a partition has less than 100 ps of setup
-# slack, its feed moves by whole stages, at most four, towards equal slack on both sides.
-proc side_slack {paths} {
-  set worst 1e30
-  foreach path $paths {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
-}
-
-set shifted 0
-dict for {pin_name feed} $feeds {
-  set iterm [dict get $feed iterm]
-  set inst [$iterm getInst]
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set clock [get_clocks [dict get $feed clock]]
-  set inputs {}
-  foreach pin [get_pins [$inst getName]/*] {
-    if {[get_property $pin direction] eq "input" && ![sta::is_clock $pin]} {
-      lappend inputs $pin
-    }
-  }
-  set capture [side_slack [find_timing_paths -to $inputs -path_delay max -group_path_count 1 \
-    -sort_by_slack -path_group [get_name $clock]]]
-  set launch [side_slack [find_timing_paths -from [get_pins $pin_name] -path_delay max -group_path_count 1 \
-    -sort_by_slack -path_group [get_name $clock]]]
-  if {min($capture, $launch) >= 100.0 || $capture > 1e29 || $launch > 1e29} {
-    continue
-  }
-  set stages [expr {int(round(($launch - $capture) / 2.0 / ($stage_delay * 1e12)))}]
-  set stages [expr {max(-[dict get $feed delay], min(4, max(-4, $stages)))}]
-  puts [format "clock tree: %s setup %.1f ps in, %.1f ps out, %+d stages" $pin_name $capture $launch $stages]
-  if {$stages != 0} {
-    shift_feed $pin_name $stages
-    incr shifted
-  }
-}
-if {$shifted} {
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-}
-write_clock_report $build_dir/5_cts.clock_shifted
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 
 # Hold

@@ -10,7 +10,7 @@ foreach corner [list $slow_corner $fast_corner] {
   read_liberty -corner $corner $::env(STAGE_VIEWS)/mau_stage_$corner.lib
   read_liberty -corner $corner $::env(HUB_VIEWS)/mau_hub_$corner.lib
 }
-read_db $build_dir/7_route.odb
+read_db $build_dir/8_eco.odb
 set ::clock_tree_built 1
 
 # Final files
