@@ -21,7 +21,7 @@ set swap_file $out_dir/reports/eco_swaps.txt
 # 245 ps, and the hub's rerouted clock nets cost it 205 ps of hold (partition_eco_01).
 
 if {$role eq "repair"} {
-  read_libraries
+  read_libraries [list $slow_corner $fast_corner]
   read_db $out_dir/7_route.odb
   set ::clock_tree_built 1
   read_sdc constraints/$level.func.sdc
@@ -40,7 +40,7 @@ if {$role eq "repair"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/reports/eco_before.spef
-  foreach corner $corner_names {
+  foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner $out_dir/reports/eco_before.spef
   }
   write_slack_summary $out_dir/reports/eco_slack_before.txt eco_before
@@ -49,30 +49,19 @@ if {$role eq "repair"} {
     set before([$inst getName]) [$inst getMaster]
   }
 
-  # Setup
   # The resizer's global router callback needs a started incremental route, or it crashes on the
-  # first swap. Buffering, pin swaps, cloning and sizing are all off.
+  # first swap.
   set_parasitic_estimates
   set_routing_layers -signal $signal_layers(partition) -clock $clock_layers(partition)
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_buffering -skip_size_down -skip_buffer_removal -skip_last_gasp
-
-  # A swap that changed a cell's width is taken back.
-  set reverted 0
-  foreach inst [$block getInsts] {
-    set old $before([$inst getName])
-    if {[$inst getMaster] ne $old && [[$inst getMaster] getWidth] != [$old getWidth]} {
-      replace_cell [$inst getName] [$old getName]
-      incr reverted
-    }
-  }
-  puts "eco: $reverted swaps that changed a width taken back"
 
   # Clock leaves
   # A bank's two clock pins load a leaf buffer with 50 fF on top of its flops, which left 62 ps of
-  # slew at typical on that leaf's flops against 60. A tree buffer whose sinks see more than 55 ps
-  # at typical takes the fastest flavour of its size.
+  # slew at typical on that leaf's flops against 60, and 84 ps at SS. A tree buffer whose sinks see
+  # more than 75 ps at SS takes the fastest flavour of its size. The session keeps to the slow and
+  # fast corners, because with the typical one loaded as well the port budgets came out other than
+  # in the final step's timing (hub setup +5 ps here, -11 ps there). These swaps come first,
+  # because they move the clock arrivals that setup is then repaired against.
   set fastest $vt_tag(SLVT)
   proc fastest_flavour {master_name} {
     global fastest
@@ -85,7 +74,7 @@ if {$role eq "repair"} {
     }
     return $stem$fastest
   }
-  set typical_scenes [list [sta::find_scene $typical_corner]]
+  set slow_scenes [list [sta::find_scene $slow_corner]]
   set leaves 0
   foreach cell [get_cells clkbuf_*] {
     set output [get_pins -of_objects $cell -filter "direction == output"]
@@ -93,17 +82,17 @@ if {$role eq "repair"} {
     foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
       foreach vertex [$pin vertices] {
         foreach edge {rise fall} {
-          set worst [expr {max($worst, [$vertex slew_scenes_string $edge $typical_scenes max 0 3])}]
+          set worst [expr {max($worst, [$vertex slew_scenes_string $edge $slow_scenes max 0 3])}]
         }
       }
     }
     set faster [fastest_flavour [get_property [get_lib_cells -of_objects $cell] name]]
-    if {$worst > 55.0 && $faster ne ""} {
+    if {$worst > 75.0 && $faster ne ""} {
       replace_cell $cell $faster
       incr leaves
     }
   }
-  puts "eco: $leaves clock tree buffers swapped to $fastest for slew at typical"
+  puts "eco: $leaves clock tree buffers swapped to $fastest for clock slew"
 
   # Slew
   # A driver whose net misses the slew limit at the slow corner takes the fastest flavour. A long
@@ -128,6 +117,30 @@ if {$role eq "repair"} {
     }
   }
   puts "eco: $drivers drivers swapped to $fastest for slew"
+
+  # Port budgets count from the flops' mean clock arrival, which the clock swaps have moved, so the
+  # constraints are read again, and the parasitics after them.
+  read_sdc constraints/$level.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  foreach corner [list $slow_corner $fast_corner] {
+    read_spef -corner $corner $out_dir/reports/eco_before.spef
+  }
+
+  # Setup
+  # Buffering, pin swaps, cloning and sizing are all off.
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_size_down -skip_buffer_removal -skip_last_gasp
+
+  # A swap that changed a cell's width is taken back.
+  set reverted 0
+  foreach inst [$block getInsts] {
+    set old $before([$inst getName])
+    if {[$inst getMaster] ne $old && [[$inst getMaster] getWidth] != [$old getWidth]} {
+      replace_cell [$inst getName] [$old getName]
+      incr reverted
+    }
+  }
+  puts "eco: $reverted swaps that changed a width taken back"
 
   # Hold
   # A hold miss between flops gets the launching flop in a slower flavour (SL to L to R), kept only

@@ -212,7 +212,7 @@ proc feed_offsets {} {
 
 # Delay stages at the head of a feed: more for a positive count, fewer for a negative one
 proc shift_feed {pin_name stages} {
-  global feeds
+  global feeds delay_master
   set feed [dict get $feeds $pin_name]
   set chain [dict get $feed chain]
   if {$stages > 0} {
