@@ -1,5 +1,5 @@
 partition_eco_01: buffers and hold cells routed incrementally on both partitions
-===============================================================================
+================================================================================
 
 The ECO stage of partition_route_02 (stage) and partition_route_03 (hub)
 swaps threshold-voltage flavours only, so it cannot mend slew on long wires or

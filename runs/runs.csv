@@ -60,3 +60,6 @@ own_checks_02,2026-12-21,64504f1,assembly,own checks,,,,,,,207068,"four-state, S
 partition_route_03,2026-12-21,2e2f884,mau_hub,ECO and final (extracted),0.005,0.000,-0.003,109,0,11925,,"first pass's repair margins, 16/30 clock clusters; route 43 min to 0 violations; -87 ps before the ECO's 169 swaps and 9 hold swaps; port registers within 31.7 ps"
 signoff_hub_03,2026-12-21,2e2f884,mau_hub,signoff (both modes),0.000,0.000,-0.003,,0,,,"24 checks pass; open: hold -3.2 ps at FF on 2 scan paths, clock slew 78.5 ps on 2 pins, 170 slew pins; not yet under the top"
 partition_eco_01,2026-12-22,uncommitted,mau_stage and mau_hub,ECO with incremental route (extracted),-0.245 / -0.139,-3.157 / -0.545,0.010 / -0.205,,0,,,"buffers, hold cells and enlarged tree buffers routed incrementally: 0 router violations, but rerouted nets ran along M2 at up to five times their length; taken out of the ECO stage"
+partition_eco_02,2026-12-22,20dead1,mau_stage and mau_hub,ECO and final (extracted),0.006 / -0.002,0.000 / -0.006,-0.002 / -0.003,,0,,,"swaps only: 2 / 9 clock tree buffers and 10 / 52 slew drivers to SLVT ahead of the setup swaps, constraints read again after them"
+signoff_stage_03,2026-12-22,20dead1,mau_stage,signoff (both modes),0.000,0.000,-0.002,,0,,,"24 checks pass, clock slew among them; open: hold -1.8 ps at FF on one scan path, 14 slew pins, VSS drop 1.03%; the stale clocks row fails the run"
+signoff_hub_04,2026-12-22,20dead1,mau_hub,signoff (both modes),0.000,0.000,-0.003,,0,,,"24 checks pass; open: hold -3.2 ps at FF on 2 scan paths, clock slew 77.1 ps on 2 pins, 79 slew pins"

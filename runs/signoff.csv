@@ -12,8 +12,8 @@ mau_hub,exceptions,10
 mau_hub,hold_slack_ns,-0.00323
 mau_hub,max_delays_ns,1
 mau_hub,period_ns,1
-mau_hub,power_mw,23.7566
-mau_hub,setup_slack_ns,0.005093
+mau_hub,power_mw,23.7587
+mau_hub,setup_slack_ns,0.005117
 mau_hub,synth_cells,37957
 mau_hub,timed_endpoints,48296
 mau_hub,wire_length_um,599006
@@ -30,7 +30,7 @@ mau_stage,exceptions,10
 mau_stage,hold_slack_ns,-0.001792
 mau_stage,max_delays_ns,1
 mau_stage,period_ns,1
-mau_stage,power_mw,39.436
+mau_stage,power_mw,39.4382
 mau_stage,setup_slack_ns,0.005548
 mau_stage,synth_cells,31983
 mau_stage,timed_endpoints,33278
