@@ -29,6 +29,11 @@ puts "route: $violations violations after detailed route"
 # A marker can outlast every iteration, as one spacing marker between a scan enable net and a supply
 # via stack in the top's region did. The nets named in the report lose their wires and the router
 # runs once more on top of the rest, which cleared it.
+# A short between a net and a partition's edge came back after that twice (link_side[5] against
+# S0's M6 obstruction, top_route_03): the router ran the net up the first M7 track
+# outside the partition, and the M6 enclosure of its vias reached into the partition. Where a
+# marker names a partition, M5 and M7 are therefore blocked in a strip 0.3 um wide outside the
+# partition's nearest edge, 10 um above and below the marker, before the net is routed again.
 if {$violations} {
   set block [ord::get_db_block]
   set channel [open $build_dir/7_route.drc]
@@ -44,11 +49,40 @@ if {$violations} {
       }
     }
   }
+  set tech [ord::get_db_tech]
+  set strip [ord::microns_to_dbu 0.3]
+  set reach [ord::microns_to_dbu 10.0]
+  set strips {}
+  foreach {- inst_name x0 y0 x1 y1} [regexp -all -inline \
+      {srcs: inst:(\S+)[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
+    set y [ord::microns_to_dbu [expr {($y0 + $y1) / 2}]]
+    if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+      set left [$box xMax]
+      set right [expr {[$box xMax] + $strip}]
+    } else {
+      set left [expr {[$box xMin] - $strip}]
+      set right [$box xMin]
+    }
+    foreach layer_name {M5 M7} {
+      lappend strips [odb::dbObstruction_create $block [$tech findLayer $layer_name] $left [expr {$y - $reach}] \
+        $right [expr {$y + $reach}]]
+    }
+  }
+  puts "route: [llength $strips] strips blocked beside partition edges"
   puts "route: [llength $ripped] nets routed again: [lmap net $ripped {$net getName}]"
   detailed_route -output_drc $build_dir/7_route.drc -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M2 \
     -or_seed 2 -droute_end_iter 64 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route: $violations violations after the second detailed route"
+  foreach obstruction $strips {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
 
 # Antennas
