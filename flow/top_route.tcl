@@ -30,10 +30,11 @@ puts "route: $violations violations after detailed route"
 # via stack in the top's region did. The nets named in the report lose their wires and the router
 # runs once more on top of the rest, which cleared it.
 # A short between a net and a partition's edge came back after that twice (link_side[5] against
-# S0's M6 obstruction, top_route_03): the router ran the net up the first M7 track
-# outside the partition, and the M6 enclosure of its vias reached into the partition. Where a
-# marker names a partition, M5 and M7 are therefore blocked in a strip 0.3 um wide outside the
-# partition's nearest edge, 10 um above and below the marker, before the net is routed again.
+# S0's M6 obstruction, top_route_03). The marker lies 0.05 um inside the partition, where a via
+# from an M7 track on the partition's edge down to M6 puts its enclosure. Where a marker names a
+# partition, M7 is therefore blocked in a strip 0.3 um to each side of the partition's nearest
+# edge, and M5 in the 0.3 um outside it, 10 um above and below the marker, before the net is
+# routed again. A strip outside the edge alone left both shorts in place.
 if {$violations} {
   set block [ord::get_db_block]
   set channel [open $build_dir/7_route.drc]
@@ -63,16 +64,16 @@ if {$violations} {
     set x [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
     set y [ord::microns_to_dbu [expr {($y0 + $y1) / 2}]]
     if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
-      set left [$box xMax]
-      set right [expr {[$box xMax] + $strip}]
+      set edge [$box xMax]
+      set outside [expr {$edge + $strip}]
     } else {
-      set left [expr {[$box xMin] - $strip}]
-      set right [$box xMin]
+      set edge [$box xMin]
+      set outside [expr {$edge - $strip}]
     }
-    foreach layer_name {M5 M7} {
-      lappend strips [odb::dbObstruction_create $block [$tech findLayer $layer_name] $left [expr {$y - $reach}] \
-        $right [expr {$y + $reach}]]
-    }
+    lappend strips [odb::dbObstruction_create $block [$tech findLayer M7] [expr {$edge - $strip}] \
+      [expr {$y - $reach}] [expr {$edge + $strip}] [expr {$y + $reach}]]
+    lappend strips [odb::dbObstruction_create $block [$tech findLayer M5] [expr {min($edge, $outside)}] \
+      [expr {$y - $reach}] [expr {max($edge, $outside)}] [expr {$y + $reach}]]
   }
   puts "route: [llength $strips] strips blocked beside partition edges"
   puts "route: [llength $ripped] nets routed again: [lmap net $ripped {$net getName}]"
