@@ -471,8 +471,9 @@ taken off the macro tree and hung on the register tree, delay stages are put
 ahead of clock gates whose flops arrive early, and the port registers stay
 within 30 ps of the mean arrival, as the kit's sign-off asks (run
 partition_groute_01). A leaf buffer that also drives a bank's two clock pins
-(25 fF each) is enlarged by the partition's ECO stage when its flops see more
-than 55 ps of slew at TT.
+(25 fF each) can leave its flops over the 60 ps slew limit at TT, so the
+partition's ECO stage swaps a tree buffer whose sinks see more than 75 ps at
+SS to its fastest flavour (partition_eco_02).
 
 The top builds its own register tree with the tree builder and gives every
 partition clock pin, and every partition's reset register, a feed of its own:
@@ -481,11 +482,14 @@ Delay stages in the smaller BUFx4f stand at the head of a feed, or at the root
 of the top's own tree when the partitions come later than the top's flops.
 The tree step counts the stages on placement estimates, against the insertion
 delay that each partition's timing view gives its clock pin. Once routed and
-extracted, the top's own tree came out 44 ps faster than estimated
-(top_route_02), so the ECO stage of the top measures every feed again on the
-extracted wires and changes the stages at both corners at once. The
-partitions' trees and the top's scale apart between SS and FF by up to 35 ps
-on the hub, so a feed is set where the worse of its two corners is smallest.
+extracted, the top's own tree came out 44 ps faster than estimated and the
+partitions' flops 34 to 67 ps later against the top's than set
+(top_route_02), so the tree step now sets the ``clk`` feeds 45 ps early. The
+ECO stage of the top then measures every feed again on the extracted wires
+and swaps delay stages between the threshold-voltage flavours, which moves a
+feed by a few ps a stage without touching a wire. The partitions' trees and
+the top's scale apart between SS and FF by up to 35 ps on the hub, so a feed
+is set where the worse of its two corners is smallest.
 
 Clock arrivals across the levels follow from the hold budgets. At FF a port
 register (scan flop, 25 ps clock to output less the 5% early derate) and its

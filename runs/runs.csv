@@ -63,3 +63,5 @@ partition_eco_01,2026-12-22,uncommitted,mau_stage and mau_hub,ECO with increment
 partition_eco_02,2026-12-22,20dead1,mau_stage and mau_hub,ECO and final (extracted),0.006 / -0.002,0.000 / -0.006,-0.002 / -0.003,,0,,,"swaps only: 2 / 9 clock tree buffers and 10 / 52 slew drivers to SLVT ahead of the setup swaps, constraints read again after them"
 signoff_stage_03,2026-12-22,20dead1,mau_stage,signoff (both modes),0.000,0.000,-0.002,,0,,,"24 checks pass, clock slew among them; open: hold -1.8 ps at FF on one scan path, 14 slew pins, VSS drop 1.03%; the stale clocks row fails the run"
 signoff_hub_04,2026-12-22,20dead1,mau_hub,signoff (both modes),0.000,0.000,-0.003,,0,,,"24 checks pass; open: hold -3.2 ps at FF on 2 scan paths, clock slew 77.1 ps on 2 pins, 79 slew pins"
+top_route_03,2026-12-22,20dead1,mau_top,detailed route (stopped),-0.078,-0.156,0.028,0,2,,,"new partitions and tree step (BUFx4f delay stages, clk feeds 45 ps early); global-route figures; 2 shorts of link_side[5] against S0's M6 obstruction after both passes, also with M5/M7 strips outside the edge"
+top_route_04,2026-12-22,be0aabe,mau_top,detailed route (stopped),,,,0,2,,,"make rebuild from the global route of top_route_03 at 14 threads with M7 blocked on both sides of S0's edge around the marker: the same 2 shorts of link_side[5] against S0"

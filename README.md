@@ -17,25 +17,28 @@ flow to GDS and through a full `signoff run` in both modes (`func`,
 parasitics. No level passes yet. Every miss stands in `signoff/pending` with
 its figure and cause, and the list below repeats them. The figures come from
 the runs named in each row (`runs/runs.csv`, `runs/*.rst`,
-`runs/signoff_*.txt`). The stage and the top were built with the scripts of
-commit 64504f1, the hub's third pass with those of 2e2f884. This landing's
-flow scripts match them, except that the repair margins at global route have
-become per-level settings, with the stage's values as the defaults, so make
-runs the stage again from its global route. The hub in every figure, the assembly's included, is the
-one of partition_route_01 (scripts of commit 598b8d2). The hub's third
-pass, which the landed scripts build, routed and passed its own sign-off run
-with setup met (partition_route_03, signoff_hub_03), too late to be placed
-under the top in this landing.
+`runs/signoff_*.txt`).
+
+The stage and the hub in this landing are the routed databases of
+partition_route_02 and partition_route_03 with the ECO of partition_eco_02,
+built with the scripts of commit 20dead1 and signed off in signoff_stage_03
+and signoff_hub_04. The top was run again on them with this landing's tree
+step (commit 20dead1) and stopped at detailed route with two shorts against
+S0's edge (top_route_03, top_route_04), so `make` does not yet get through
+the top with the landed scripts. The top's figures, the flat timing and the
+assembly's own checks therefore still come from the top of top_route_02
+(scripts of commit 64504f1), which carries the stage before this ECO and the
+hub of partition_route_01.
 
 ## Targets and results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage and hub met after the ECO; top -11.4 ps on one scan output in functional mode; flat -184.7 ps, on the first pass's hub under the top | signoff_stage_02, signoff_hub_03, top_signoff_02, flat_timing_02 | missed at the top |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage and hub met; top -11.4 ps on one scan output in functional mode; flat -184.7 ps, on the first pass's hub under the top | signoff_stage_03, signoff_hub_04, top_signoff_02, flat_timing_02 | missed at the top |
 | hold, SS and FF, 10 ps uncertainty | no violation | stage -1.8 ps at FF (one scan path); hub -3.2 ps at FF (2 scan paths); top -23.8 ps at FF (407 PHV inputs into the hub); flat -21.2 ps | same | missed |
-| slew | Liberty's 320 ps | stage 48 pins over at SS, hub 170, top 4 | same | missed |
-| clock slew at TT | 60 ps | stage 61.6 ps on 4 pins, hub 78.5 ps on 2 pins, top met | same | missed |
-| routing, DRC, LVS trace | clean | router: 0 violations on every level; signoff routing, DRC and LVS clean on every level (the kit has no LVS deck, so LVS is a trace of the metal to the cells' pins) | partition_route_01, partition_route_02, top_route_02, signoff runs | met |
+| slew | Liberty's 320 ps | stage 14 pins over at SS, hub 79, top 4 | same | missed |
+| clock slew at TT | 60 ps | stage met; hub 77.1 ps on 2 pins; top met | same | missed on the hub |
+| routing, DRC, LVS trace | clean | router: 0 violations on every level's landed database; signoff routing, DRC and LVS clean on every level (the kit has no LVS deck, so LVS is a trace of the metal to the cells' pins); the top on this landing's partitions stopped at 2 router shorts | partition_route_02, partition_route_03, top_route_02, top_route_03, signoff runs | met on the landed databases |
 | cells | about 126,000 | 167,655 after synthesis (4 x 31,986 + 37,959 + 1,752); 207,068 placed cells over the assembly with taps and port buffers | synth_salu_01, own `slvt_share.sh` | above plan with `SALU_COUNT` 2, the lowest accepted value |
 | SRAM macros | 22 | 14 (4 x 3 + 2), from `SALU_COUNT` 2 | synth_salu_01 | follows the cell count |
 | throughput | 1000 Mpps | 1000 Mpps | bench `workload` | met |
@@ -44,9 +47,9 @@ under the top in this landing.
 | starting utilization per partition | 52% | 51.8% (stage), 51.8% (hub) | own floorplan check | met |
 | SLVT share | at most 28% of cells | 4.9% over the assembly | own `slvt_share.sh` on the final databases | met |
 | plain channels | at most 12 um | corner channel 16.0 um, right corridor 19.0 um; the bands along the outline 10.1 and 10.4 um | own `channels.sh`, top_channels_01 | missed after three attempts |
-| static IR drop per rail | at most 3% (1.0% each partition, 2.0% top) | summed over the levels 2.47% VDD, 2.73% VSS; each level's share: stage 1.03% VSS, hub 0.50%, top 2.04% VDD and 2.10% VSS | signoff runs, own `ir_sum.sh` | sum met, stage and top shares missed |
+| static IR drop per rail | at most 3% (1.0% each partition, 2.0% top) | summed over the levels 2.47% VDD, 2.73% VSS; each level's share: stage 1.03% VSS, hub within 1.0%, top 2.04% VDD and 2.10% VSS | signoff runs, own `ir_sum.sh` (own_checks_02) | sum met, stage and top shares missed |
 | clock arrival across levels | 10 ps between levels (plan, "Clocking") | clk means spread 122.6 ps at SS and 69.9 ps at FF | own `clock_tree.sh` on top_route_02 | missed |
-| scan chains | at most 300 flops, one domain | 28 chains, longest 271 (stage); 41, longest 279 (hub); every chain shifted through in simulation on each routed partition, and all 157 through the routed assembly (41,491 flops) | own `scan_shift.sh` | met |
+| scan chains | at most 300 flops, one domain | 28 chains, longest 271 (stage); 41, longest 279 (hub); every chain shifted through in simulation on each partition's database of this landing, and all 157 through the routed assembly of top_route_02 (41,491 flops) | own `scan_shift.sh` | met |
 | four-state reset | no control output unknown after reset | every sampled control output known | own `four_state.sh` | met |
 | bench, 12 runs | all pass | 12 of 12 on the RTL and the netlists of every level | signoff `bench`, `gatesim` | met |
 | coverage | 90% lines and branches | pass, in CI | signoff `coverage` | met |
@@ -105,32 +108,41 @@ What is closed: the specification and interface (`doc/`), the review table,
 both Murphi models, the reference model and bench (12 runs), coverage and
 mutants on every level, the four-state and scan shift simulations, the SLVT
 share, the summed IR drop, the floorplan and placement checks of CI, every
-level routed without a router violation, and, on every level, DRC, LVS,
-equivalence, gate-level simulation, crossings and structure.
+landed level's database routed without a router violation, and, on every
+level, DRC, LVS, equivalence, gate-level simulation, crossings and
+structure.
 
 What is open:
 
-- Hub: the third pass (partition_route_03) meets setup after the ECO and
-  keeps its port registers within 32 ps of the mean, but misses hold by
-  3.2 ps at FF on two scan paths, clock slew by 18.5 ps on two pins and slew
-  on 170 pins. Its second pass, with the stage's repair margins, overflowed
-  by 970 after repair at global route and did not route, so the hub keeps
-  its first pass's margins. The top of this landing still carries the first
-  pass's hub (setup -189 ps, signoff_hub_02), so the top and flat timing
-  must be run again on the new hub.
-- Stage: hold -1.8 ps at FF on one scan path, 48 slew pins, clock slew
-  61.6 ps at TT and a drop of 1.03% on VSS against its 1.0% share. The ECO
-  stage swaps threshold-voltage flavours only, so it changes no wire and
-  cannot repair slew.
-- Top: hold -23.8 ps at FF on the PHV inputs into the hub and setup
-  -11.4 ps on one scan output, both from the clock balance between the top's
-  flops and the partitions, which drifts by up to 156 ps between the tree
-  step and the routed top; the levels' mean clock arrivals spread 123 ps at
-  SS against 10 ps. A second balance on routed parasitics is the next step.
-  The top's own grid drops 2.04% (VDD) and 2.10% (VSS) against 2.0%, at the
-  clock root buffers beside the clock ports.
-- Flat timing of the assembly fails on the hub's setup and on hold at the
-  configuration ring's input and the hub's PHV input (flat_timing_02).
+- Top: `make` stops at the top's detailed route. On this landing's
+  partitions and tree step, the router leaves two shorts of one
+  corner-channel net (`link_side[5]`) against S0's M6 obstruction, 0.05 um
+  inside S0's right edge (top_route_03). Blocking M7 and M5 beside the edge
+  before the second pass cleared both in a pass run by hand on the failed
+  database, but not in the rebuild by make (top_route_04); the cause is not
+  found yet. The top's new ECO stage, which balances the partitions' clock
+  feeds on extracted parasitics by flavour swaps of their delay stages, has
+  therefore not run on a routed top; it was run only on the routed top of
+  top_route_02 to try its measurement and choice of swaps.
+- Top (figures of top_route_02, top_signoff_02): hold -23.8 ps at FF on
+  the PHV inputs into the hub and setup -11.4 ps on one scan output, both
+  from the clock balance between the top's flops and the partitions, which
+  drifted by up to 156 ps between the tree step and the routed top; the
+  levels' mean clock arrivals spread 123 ps at SS against 10 ps. The top's
+  own grid drops 2.04% (VDD) and 2.10% (VSS) against 2.0%, at the clock root
+  and feed buffers beside the clock ports, which the tree step now builds in
+  the smaller BUFx4f.
+- Flat timing of the assembly (flat_timing_02) fails on the first pass's
+  hub, on hold at the configuration ring's input and on the hub's PHV input.
+  It has to be run again once the top is rebuilt on this landing's hub.
+- Stage (signoff_stage_03): hold -1.8 ps at FF on one scan path, 14 slew
+  pins on long wires, and a drop of 1.03% on VSS against its 1.0% share. The
+  stale `mau_stage:clocks` row fails this run: the stage's clock slew now
+  passes, and the row is taken out.
+- Hub (signoff_hub_04): hold -3.2 ps at FF on two scan paths, clock slew
+  77.1 ps at TT on two pins and 79 slew pins. An ECO that added buffers and
+  routed them incrementally made both partitions worse and was dropped
+  (partition_eco_01), so the partitions keep no hold margin for flat timing.
 - The top's corner channel and right corridor are 16 and 19 um, above the
   12 um limit for plain channels. Wires must turn onto partition pins on M4
   and M6 inside the channel, and three attempts at 12 um overflowed
