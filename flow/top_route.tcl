@@ -30,11 +30,12 @@ puts "route: $violations violations after detailed route"
 # via stack in the top's region did. The nets named in the report lose their wires and the router
 # runs once more on top of the rest, which cleared it.
 # A short between a net and a partition's edge came back after that twice (link_side[5] against
-# S0's M6 obstruction, top_route_03). The marker lies 0.05 um inside the partition, where a via
-# from an M7 track on the partition's edge down to M6 puts its enclosure. Where a marker names a
-# partition, M7 is therefore blocked in a strip 0.3 um to each side of the partition's nearest
-# edge, and M5 in the 0.3 um outside it, 10 um above and below the marker, before the net is
-# routed again. A strip outside the edge alone left both shorts in place.
+# S0's M6 obstruction, top_route_03 and top_route_04). The router reached the pin from M7 through a
+# via on the pin itself, ran the net along the M7 track on the partition's edge, and left it
+# again by an M6 jog whose line end reached 0.05 um into the partition. Where a marker names a
+# partition, M7 is therefore blocked 0.3 um to each side of that edge over the partition's whole
+# height, and M5 in the 0.3 um outside it, before the net is routed again, so that its pins are
+# reached on M6 from outside. Strips of 20 um around each marker did not hold in a rebuild.
 if {$violations} {
   set block [ord::get_db_block]
   set channel [open $build_dir/7_route.drc]
@@ -52,7 +53,6 @@ if {$violations} {
   }
   set tech [ord::get_db_tech]
   set strip [ord::microns_to_dbu 0.3]
-  set reach [ord::microns_to_dbu 10.0]
   set strips {}
   foreach {- inst_name x0 y0 x1 y1} [regexp -all -inline \
       {srcs: inst:(\S+)[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
@@ -62,7 +62,6 @@ if {$violations} {
     }
     set box [$inst getBBox]
     set x [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
-    set y [ord::microns_to_dbu [expr {($y0 + $y1) / 2}]]
     if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
       set edge [$box xMax]
       set outside [expr {$edge + $strip}]
@@ -71,9 +70,9 @@ if {$violations} {
       set outside [expr {$edge - $strip}]
     }
     lappend strips [odb::dbObstruction_create $block [$tech findLayer M7] [expr {$edge - $strip}] \
-      [expr {$y - $reach}] [expr {$edge + $strip}] [expr {$y + $reach}]]
+      [$box yMin] [expr {$edge + $strip}] [$box yMax]]
     lappend strips [odb::dbObstruction_create $block [$tech findLayer M5] [expr {min($edge, $outside)}] \
-      [expr {$y - $reach}] [expr {max($edge, $outside)}] [expr {$y + $reach}]]
+      [$box yMin] [expr {max($edge, $outside)}] [$box yMax]]
   }
   puts "route: [llength $strips] strips blocked beside partition edges"
   puts "route: [llength $ripped] nets routed again: [lmap net $ripped {$net getName}]"

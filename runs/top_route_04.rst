@@ -22,15 +22,36 @@ inside the strip included::
        bbox = (303.8610, 204.8640) - (303.9120, 204.8960) on Layer M6
 
 So the hand-run second pass of top_route_03, which had strips around both
-markers and routed to 0, does not carry over, and the short does not come
-from an M7 via alone. The shapes of the net next to the markers were not
-read: the wire decoder crashed the session on the failed database. The step
-stopped with ``route: 2 violations after the second detailed route``, and
-the run ended there. (The same log then shows a Tcl error at the end of the
-step, because the script file was edited while the step was still running;
-the routing figures above come before it.)
+markers and routed to 0, does not carry over. The net's route in the failed
+database, read from its DEF, shows why::
 
-``make`` therefore stops at the top's detailed route with the landed scripts.
-The next step is to read the net's shapes at both markers on the failed
-database kept from this run, and to compare S0's M6 obstruction and pin
-shapes there with the abstract's LEF.
+   NEW M6 ( 303888 204880 ) ( 304144 * )
+   NEW M7 ( 303888 204880 ) ( * 240528 )
+   NEW M6 ( 303888 240528 ) VIA67
+
+The router reaches ``ft_i_side[5]`` (an M6 pin at the edge, x = 303.712 to
+303.912 um) from M7 through a via on the pin itself, runs the net down the
+M7 track at x = 303.888 um, which lies over S0 just inside its edge, and
+leaves that track at y = 204.88 um by an M6 jog whose line end reaches
+0.05 um into S0's M6 obstruction, the second marker. The strip of 20 um
+around the first marker did not reach this track. No shape of the net
+stands at the first marker (y = 164.4 um) in the final route, although the
+report still lists it; that was not explained. The step stopped with ``route: 2 violations after the
+second detailed route``. (The same log then shows a Tcl error at the end of
+the step, because the script file was edited while the step was still
+running; the routing figures above come before it.)
+
+``make`` therefore stops at the top's detailed route with these scripts. The
+strip now covers the partition's whole edge, so that the pins on it are
+reached on M6 from outside; see the end of this record for its trial.
+
+With M7 blocked 0.3 um to each side of S0's right edge over its whole height
+(and M5 in the 0.3 um outside it), the second pass run by hand on this run's
+failed database routed to 0 violations, in 11 iterations::
+
+   1113 1104 1104 682 378 259 125 122 122 120 0
+
+This is the version of ``flow/top_route.tcl`` that lands. It has been run
+only in that form, as a second pass by hand on a failed database, not as a
+rebuild by make, and the top after it (ECO balance, final files, sign-off)
+has not been run.

@@ -114,16 +114,18 @@ structure.
 
 What is open:
 
-- Top: `make` stops at the top's detailed route. On this landing's
-  partitions and tree step, the router leaves two shorts of one
-  corner-channel net (`link_side[5]`) against S0's M6 obstruction, 0.05 um
-  inside S0's right edge (top_route_03). Blocking M7 and M5 beside the edge
-  before the second pass cleared both in a pass run by hand on the failed
-  database, but not in the rebuild by make (top_route_04); the cause is not
-  found yet. The top's new ECO stage, which balances the partitions' clock
-  feeds on extracted parasitics by flavour swaps of their delay stages, has
-  therefore not run on a routed top; it was run only on the routed top of
-  top_route_02 to try its measurement and choice of swaps.
+- Top: `make` stopped at the top's detailed route in both runs on this
+  landing's partitions and tree step. The router reached one corner-channel
+  pin of S0 (`ft_i_side[5]`) from M7 through a via on the pin, ran the net
+  along the M7 track just inside S0's edge and left it by an M6 jog whose
+  line end reached 0.05 um into S0's obstruction (top_route_03,
+  top_route_04). `flow/top_route.tcl` now blocks M7 over such an edge for
+  the second pass. That routed to 0 violations as a second pass run by hand
+  on the failed database, and has not been rebuilt by make. The top's new
+  ECO stage, which balances the partitions' clock feeds on extracted
+  parasitics by flavour swaps of their delay stages, has therefore not run
+  on a routed top; it was run only on the routed top of top_route_02 to try
+  its measurement and choice of swaps.
 - Top (figures of top_route_02, top_signoff_02): hold -23.8 ps at FF on
   the PHV inputs into the hub and setup -11.4 ps on one scan output, both
   from the clock balance between the top's flops and the partitions, which
