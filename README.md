@@ -24,8 +24,9 @@ partition_route_02 and partition_route_03 with the ECO of partition_eco_02,
 built with the scripts of commit 20dead1 and signed off in signoff_stage_03
 and signoff_hub_04. The top was run again on them with this landing's tree
 step (commit 20dead1) and stopped at detailed route with two shorts against
-S0's edge (top_route_03, top_route_04), so `make` does not yet get through
-the top with the landed scripts. The top's figures, the flat timing and the
+S0's edge (top_route_03, top_route_04). The landed route script's fix for
+them was tried only by hand, so `make` has not yet been seen to get through
+the top. The top's figures, the flat timing and the
 assembly's own checks therefore still come from the top of top_route_02
 (scripts of commit 64504f1), which carries the stage before this ECO and the
 hub of partition_route_01.
