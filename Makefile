@@ -1,7 +1,6 @@
 # Assent-MAU: RTL to GDS and hand-off views, bench and sign-off
 
 SHELL := /bin/bash
-THREADS ?= 4
 SIGNOFF ?= signoff
 LEVELS := mau_stage mau_hub mau_top
 

@@ -1,6 +1,10 @@
 # Partition flow, RTL to GDS and abstract
 
-THREADS ?= 4
+# Thread counts
+# Detailed routing repeats exactly only at a fixed thread count, so each level keeps the count of
+# its recorded run. THREADS on the command line overrides both (CI places at 4).
+THREADS_mau_stage ?= 7
+THREADS_mau_hub ?= 6
 FLOW_LEVELS := mau_stage mau_hub
 FLOW_COMMON := flow/platform.tcl
 OPENROAD ?= openroad
@@ -20,8 +24,8 @@ endef
 
 # Runs one OpenROAD step: $(1) level, $(2) script, $(3) log name, $(4) extra environment
 define flow_openroad
-env LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(THREADS) $(4) \
-  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(2) > build/$(1)/$(3).log 2>&1 \
+env LEVEL=$(1) OUT_DIR=build/$(1) THREADS=$(or $(THREADS),$(THREADS_$(1))) $(4) \
+  $(OPENROAD) -no_init -no_splash -threads $(or $(THREADS),$(THREADS_$(1))) -exit $(2) > build/$(1)/$(3).log 2>&1 \
   || { tail -n 40 build/$(1)/$(3).log; exit 1; }
 endef
 

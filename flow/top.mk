@@ -1,7 +1,7 @@
 # mau_top: make rules, included after flow/flow.mk
 
 TOP_BUILD := build/mau_top
-TOP_THREADS ?= 4
+TOP_THREADS ?= 14
 TOP_CORNERS := SS FF TT
 
 # Partition abstracts

@@ -94,9 +94,11 @@ ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`.
     make cases     # regenerate the bench cases from the reference model
     make bench     # signoff's design and bench checks at the top
 
-On 7 threads a partition takes about 50 minutes (stage) to 90 minutes (hub)
-from RTL to GDS, most of it in detailed routing, and the top about 35
-minutes on 6 threads once the partitions' views exist. A full sign-off run
+A partition takes about 50 minutes (stage, 7 threads) to 90 minutes (hub,
+6 threads) from RTL to GDS, most of it in detailed routing, and the top about
+an hour on 14 threads once the partitions' views exist. Those thread counts
+are the Makefile's defaults, since detailed routing repeats exactly only at a
+fixed count, and `THREADS=n` on the command line overrides them. A full sign-off run
 takes 20 to 30 minutes for a partition and about an hour for the top, most
 of it in DRC. Build products go to `build/`, which may be a link to a cache
 folder.
