@@ -15,6 +15,33 @@ if {![grt::have_routes]} {
   error "route: 6_groute.odb holds no global route"
 }
 
+# Partition edges
+# A short between a net and a partition's edge came back in three builds (link_side[5] against S0's
+# M6 obstruction, top_route_03 to top_route_05). The router reached the pin from M7 through a via on
+# the pin itself, ran the net along the M7 track on the partition's edge, and left it again by an M6
+# jog whose line end reached 0.05 um into the partition. M7 is therefore blocked 0.3 um to each side
+# of every vertical partition edge, and M5 in the 0.3 um outside it, so that the pins there are
+# reached on M6 from outside. The global route already keeps signals off M7 over the partitions. The
+# strips must exist before the first detailed route, because the router reads obstructions and pin
+# access only then: strips added for a second pass in the same session were ignored (top_route_05).
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set strip [ord::microns_to_dbu 0.3]
+set strips {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach edge [list [$box xMin] [$box xMax]] outside [list [expr {[$box xMin] - $strip}] [expr {[$box xMax] + $strip}]] {
+    lappend strips [odb::dbObstruction_create $block [$tech findLayer M7] [expr {$edge - $strip}] \
+      [$box yMin] [expr {$edge + $strip}] [$box yMax]]
+    lappend strips [odb::dbObstruction_create $block [$tech findLayer M5] [expr {min($edge, $outside)}] \
+      [$box yMin] [expr {max($edge, $outside)}] [$box yMax]]
+  }
+}
+puts "route: [llength $strips] strips blocked beside partition edges"
+
 # Detailed route
 # The router keeps to the global route's layers, M2 to M7. Vias into cell pins stay on M1 and M2,
 # as in the kit's own flow.
@@ -29,15 +56,7 @@ puts "route: $violations violations after detailed route"
 # A marker can outlast every iteration, as one spacing marker between a scan enable net and a supply
 # via stack in the top's region did. The nets named in the report lose their wires and the router
 # runs once more on top of the rest, which cleared it.
-# A short between a net and a partition's edge came back after that twice (link_side[5] against
-# S0's M6 obstruction, top_route_03 and top_route_04). The router reached the pin from M7 through a
-# via on the pin itself, ran the net along the M7 track on the partition's edge, and left it
-# again by an M6 jog whose line end reached 0.05 um into the partition. Where a marker names a
-# partition, M7 is therefore blocked 0.3 um to each side of that edge over the partition's whole
-# height, and M5 in the 0.3 um outside it, before the net is routed again, so that its pins are
-# reached on M6 from outside. Strips of 20 um around each marker did not hold in a rebuild.
 if {$violations} {
-  set block [ord::get_db_block]
   set channel [open $build_dir/7_route.drc]
   set report [read $channel]
   close $channel
@@ -51,38 +70,17 @@ if {$violations} {
       }
     }
   }
-  set tech [ord::get_db_tech]
-  set strip [ord::microns_to_dbu 0.3]
-  set strips {}
-  foreach {- inst_name x0 y0 x1 y1} [regexp -all -inline \
-      {srcs: inst:(\S+)[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
-    if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
-      set edge [$box xMax]
-      set outside [expr {$edge + $strip}]
-    } else {
-      set edge [$box xMin]
-      set outside [expr {$edge - $strip}]
-    }
-    lappend strips [odb::dbObstruction_create $block [$tech findLayer M7] [expr {$edge - $strip}] \
-      [$box yMin] [expr {$edge + $strip}] [$box yMax]]
-    lappend strips [odb::dbObstruction_create $block [$tech findLayer M5] [expr {min($edge, $outside)}] \
-      [$box yMin] [expr {max($edge, $outside)}] [$box yMax]]
-  }
-  puts "route: [llength $strips] strips blocked beside partition edges"
   puts "route: [llength $ripped] nets routed again: [lmap net $ripped {$net getName}]"
   detailed_route -output_drc $build_dir/7_route.drc -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M2 \
     -or_seed 2 -droute_end_iter 64 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route: $violations violations after the second detailed route"
-  foreach obstruction $strips {
-    odb::dbObstruction_destroy $obstruction
-  }
+}
+
+# The strips are the route's own, so they go before the database is written. The database holds
+# other obstructions, the notch's among them, which stay.
+foreach obstruction $strips {
+  odb::dbObstruction_destroy $obstruction
 }
 
 # Antennas
