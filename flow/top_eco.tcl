@@ -265,6 +265,44 @@ if {$role eq "repair"} {
     }
   }
   set after [feed_offsets $feeds]
+
+  # Setup
+  # The port budgets count from the flops' mean arrival, which the root swaps may have moved, so the
+  # constraints and the parasitics are read again. Only flavour swaps are allowed, as in the
+  # partitions' ECO. A scan input with a long wire into the hub missed setup by 11.9 ps in
+  # functional mode after the first routed top of this tree (top_route_06).
+  # The resizer wants wire estimates set even where the extracted parasitics are read.
+  set_parasitic_estimates
+  read_sdc constraints/mau_top.func.sdc
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/8_eco.before.spef
+  }
+  foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [$inst getMaster]
+  }
+  set_dont_use $dont_use_cells
+  # The resizer's global router callback needs a started incremental route.
+  set_routing_layers -signal $signal_layers(top) -clock $clock_layers(top)
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_size_down -skip_buffer_removal -skip_last_gasp
+  set setup_swaps 0
+  foreach inst [$block getInsts] {
+    set old $master_before([$inst getName])
+    if {[$inst getMaster] eq $old} {
+      continue
+    }
+    if {[[$inst getMaster] getWidth] != [$old getWidth]} {
+      replace_cell [$inst getName] [$old getName]
+      continue
+    }
+    if {$inst ni $swapped} {
+      lappend swapped $inst
+    }
+    incr setup_swaps
+  }
+  puts "eco: $setup_swaps cells swapped for setup"
+
   dict for {pin_name values} $offsets {
     puts [format "eco: %s from the top's mean %s ps, after the swaps %s ps (%s)" $pin_name \
       [join [lmap value $values {format %+.1f [expr {$value * 1e12}]}] /] \
