@@ -68,3 +68,4 @@ top_route_04,2026-12-22,be0aabe,mau_top,detailed route (stopped),,,,0,2,,,"make 
 top_route_05,2026-12-22,3fa2908,mau_top,detailed route (stopped),,,,0,2,,,"make rebuild at 14 threads with the full-edge strip made for the second pass: the router ignored obstructions added after its first pass in the session, same 2 shorts of link_side[5] against S0"
 signoff_stage_04,2026-12-22,234e6aa,mau_stage,signoff (both modes),0.000,0.000,-0.002,,0,,,"rebuild from an empty build folder with the pinned 7 threads: the same database and figures as signoff_stage_03; 25 checks pass; open: hold -1.8 ps at FF on one scan path, 14 slew pins, VSS drop 1.03%"
 top_route_06,2026-12-22,5c01e36,mau_top,GDS and abstract,-0.012,-0.012,0.019,0,0,,,"make rebuild from an empty build folder at 14 threads; edge strips before the first detailed route: 0 violations in 15 iterations; ECO 34 feed swaps, setup swaps found nothing to swap (scan_in[145] into the hub, SLVT port buffer and 103 ps of wire)"
+signoff_hub_05,2026-12-22,234e6aa,mau_hub,signoff (both modes),0.000,0.000,-0.003,,0,,,"rebuild from an empty build folder with the pinned 6 threads: the same database and figures as signoff_hub_04; 24 checks pass; open: hold -3.2 ps at FF on 2 scan paths, clock slew 77.1 ps on 2 pins, 79 slew pins"
