@@ -69,3 +69,6 @@ top_route_05,2026-12-22,3fa2908,mau_top,detailed route (stopped),,,,0,2,,,"make 
 signoff_stage_04,2026-12-22,234e6aa,mau_stage,signoff (both modes),0.000,0.000,-0.002,,0,,,"rebuild from an empty build folder with the pinned 7 threads: the same database and figures as signoff_stage_03; 25 checks pass; open: hold -1.8 ps at FF on one scan path, 14 slew pins, VSS drop 1.03%"
 top_route_06,2026-12-22,5c01e36,mau_top,GDS and abstract,-0.012,-0.012,0.019,0,0,,,"make rebuild from an empty build folder at 14 threads; edge strips before the first detailed route: 0 violations in 15 iterations; ECO 34 feed swaps, setup swaps found nothing to swap (scan_in[145] into the hub, SLVT port buffer and 103 ps of wire)"
 signoff_hub_05,2026-12-22,234e6aa,mau_hub,signoff (both modes),0.000,0.000,-0.003,,0,,,"rebuild from an empty build folder with the pinned 6 threads: the same database and figures as signoff_hub_04; 24 checks pass; open: hold -3.2 ps at FF on 2 scan paths, clock slew 77.1 ps on 2 pins, 79 slew pins"
+top_signoff_03,2026-12-22,5c01e36,mau_top,signoff (both modes),-0.011,-0.011,0.008,,0,848.9,,"25 checks pass, DRC, LVS, hold, clocks and mutants among them; open: setup -11.2 ps on scan_in[145] into the hub in functional mode, 7 slew pins, VDD drop 2.12%, levels (partitions open; the hub run was still going when levels was read), channel fault not judged"
+flat_timing_03,2026-12-22,5c01e36,assembly,flat timing (extracted),-0.105,-0.119,-0.068,,,,,"all levels from one make build; worst setup scan_in[145] into the hub in func mode; worst hold cfg_in_data into the ring head at FF (-61.7 func, -68.3 shift); crossings: hold -8.2 ps at FF (in_phv into the hub)"
+own_checks_03,2026-12-22,5c01e36,assembly,own checks,,,,,,,,"SLVT 5.09% pass; IR summed VDD 2.47% VSS 2.72% pass; scan shift 156 chains, 41,491 flops pass; four-state pass; channels 19.0 um fail; clock spread clk 30.3/25.0 ps, cfg_clk 85.3/93.3 ps (SS/FF) fail"
