@@ -9,48 +9,41 @@ and a packet that read an entry too early is marked stale, queued in the ring
 hub and replayed. The design has three levels: `mau_stage` (placed four
 times), `mau_hub` and `mau_top`.
 
-![The segment after detailed routing, run top_route_02: the notch at lower left, the top's own logic above it, S0 to S2 along the top, the hub and S3 below](runs/img/mau_top_route.png)
+![The segment after detailed routing, run top_route_06: the notch at lower left, the top's own logic above it, S0 to S2 along the top, the hub and S3 below](runs/img/mau_top_route.png)
 
-**Status: not signed off.** Every level has been taken through the whole
-flow to GDS and through a full `signoff run` in both modes (`func`,
-`shift`), and the assembly has been timed flat on their extracted
-parasitics. No level passes yet. Every miss stands in `signoff/pending` with
-its figure and cause, and the list below repeats them. The figures come from
-the runs named in each row (`runs/runs.csv`, `runs/*.rst`,
-`runs/signoff_*.txt`).
+**Status: not signed off.** `make` takes every level from an empty build
+folder through the whole flow to GDS and the hand-off abstracts, and every
+level has had a full `signoff run` in both modes (`func`, `shift`) on that
+build, with the assembly timed flat on their extracted parasitics. No level
+passes yet. Every miss stands in `signoff/pending` with its figure and
+cause, and the list below repeats them.
 
-The stage and the hub in this landing are the routed databases of
-partition_route_02 and partition_route_03 with the ECO of partition_eco_02,
-built with the scripts of commit 20dead1 and signed off in signoff_stage_03
-and signoff_hub_04. The top was run again on them with this landing's tree
-step (commit 20dead1) and stopped at detailed route with two shorts against
-S0's edge (top_route_03, top_route_04). The landed route script's fix for
-them was tried only by hand, so `make` has not yet been seen to get through
-the top. The top's figures, the flat timing and the
-assembly's own checks therefore still come from the top of top_route_02
-(scripts of commit 64504f1), which carries the stage before this ECO and the
-hub of partition_route_01.
+The figures come from one build with the scripts of commit 5c01e36: the
+stage in signoff_stage_04, the hub in signoff_hub_05 (both repeat
+signoff_stage_03 and signoff_hub_04 to the figure), the top in top_route_06
+and top_signoff_03, the assembly in flat_timing_03 and own_checks_03
+(`runs/runs.csv`, `runs/*.rst`, `runs/signoff_*.txt`, `runs/own_checks_03.txt`).
 
 ## Targets and results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage and hub met; top -11.4 ps on one scan output in functional mode; flat -184.7 ps, on the first pass's hub under the top | signoff_stage_03, signoff_hub_04, top_signoff_02, flat_timing_02 | missed at the top |
-| hold, SS and FF, 10 ps uncertainty | no violation | stage -1.8 ps at FF (one scan path); hub -3.2 ps at FF (2 scan paths); top -23.8 ps at FF (407 PHV inputs into the hub); flat -21.2 ps | same | missed |
-| slew | Liberty's 320 ps | stage 14 pins over at SS, hub 79, top 4 | same | missed |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage and hub met; top -11.2 ps on one scan input in functional mode; flat -105.1 ps on the same input | signoff_stage_04, signoff_hub_05, top_signoff_03, flat_timing_03 | missed at the top |
+| hold, SS and FF, 10 ps uncertainty | no violation | stage -1.8 ps at FF (one scan path); hub -3.2 ps at FF (2 scan paths); top met (+7.6 ps); flat -68.3 ps at the configuration ring input | same | missed |
+| slew | Liberty's 320 ps | stage 14 pins over at SS, hub 79, top 7 | same | missed |
 | clock slew at TT | 60 ps | stage met; hub 77.1 ps on 2 pins; top met | same | missed on the hub |
-| routing, DRC, LVS trace | clean | router: 0 violations on every level's landed database; signoff routing, DRC and LVS clean on every level (the kit has no LVS deck, so LVS is a trace of the metal to the cells' pins); the top on this landing's partitions stopped at 2 router shorts | partition_route_02, partition_route_03, top_route_02, top_route_03, signoff runs | met on the landed databases |
+| routing, DRC, LVS trace | clean | router: 0 violations on every level; signoff routing, DRC and LVS clean on every level (the kit has no LVS deck, so LVS is a trace of the metal to the cells' pins) | top_route_06, signoff runs | met |
 | cells | about 126,000 | 167,655 after synthesis (4 x 31,986 + 37,959 + 1,752); 207,068 placed cells over the assembly with taps and port buffers | synth_salu_01, own `slvt_share.sh` | above plan with `SALU_COUNT` 2, the lowest accepted value |
 | SRAM macros | 22 | 14 (4 x 3 + 2), from `SALU_COUNT` 2 | synth_salu_01 | follows the cell count |
 | throughput | 1000 Mpps | 1000 Mpps | bench `workload` | met |
 | ring write, last stage's ALU to first stage's bank | at most 8 cycles | 5 | bench `ring_write` | met |
 | stale PHV return, queue empty | at most 11 cycles | 4 | bench `stale_return` | met |
 | starting utilization per partition | 52% | 51.8% (stage), 51.8% (hub) | own floorplan check | met |
-| SLVT share | at most 28% of cells | 4.9% over the assembly | own `slvt_share.sh` on the final databases | met |
-| plain channels | at most 12 um | corner channel 16.0 um, right corridor 19.0 um; the bands along the outline 10.1 and 10.4 um | own `channels.sh`, top_channels_01 | missed after three attempts |
-| static IR drop per rail | at most 3% (1.0% each partition, 2.0% top) | summed over the levels 2.47% VDD, 2.73% VSS; each level's share: stage 1.03% VSS, hub within 1.0%, top 2.04% VDD and 2.10% VSS | signoff runs, own `ir_sum.sh` (own_checks_02) | sum met, stage and top shares missed |
-| clock arrival across levels | 10 ps between levels (plan, "Clocking") | clk means spread 122.6 ps at SS and 69.9 ps at FF | own `clock_tree.sh` on top_route_02 | missed |
-| scan chains | at most 300 flops, one domain | 28 chains, longest 271 (stage); 41, longest 279 (hub); every chain shifted through in simulation on each partition's database of this landing, and all 157 through the routed assembly of top_route_02 (41,491 flops) | own `scan_shift.sh` | met |
+| SLVT share | at most 28% of cells | 5.1% over the assembly | own `slvt_share.sh` (own_checks_03) | met |
+| plain channels | at most 12 um | right corridor 19.0 um beside S2 and S3 | own `channels.sh` (own_checks_03), top_channels_01 | missed after three attempts |
+| static IR drop per rail | at most 3% (1.0% each partition, 2.0% top) | summed over the levels 2.47% VDD, 2.72% VSS; each level's share: stage 1.03% VSS, hub within 1.0%, top 2.12% VDD | signoff runs, own `ir_sum.sh` (own_checks_03) | sum met, stage and top shares missed |
+| clock arrival across levels | 10 ps between levels (plan, "Clocking") | clk means spread 30.3 ps at SS and 25.0 ps at FF, cfg_clk 85.3 and 93.3 ps | own `clock_tree.sh` (own_checks_03) | missed |
+| scan chains | at most 300 flops, one domain | 28 chains, longest 271 (stage); 41, longest 279 (hub); all 156 chains of the routed assembly (41,491 flops) shifted through in simulation | own `scan_shift.sh` (own_checks_03) | met |
 | four-state reset | no control output unknown after reset | every sampled control output known | own `four_state.sh` | met |
 | bench, 12 runs | all pass | 12 of 12 on the RTL and the netlists of every level | signoff `bench`, `gatesim` | met |
 | coverage | 90% lines and branches | pass, in CI | signoff `coverage` | met |
@@ -117,39 +110,30 @@ structure.
 
 What is open:
 
-- Top: `make` stopped at the top's detailed route in both runs on this
-  landing's partitions and tree step. The router reached one corner-channel
-  pin of S0 (`ft_i_side[5]`) from M7 through a via on the pin, ran the net
-  along the M7 track just inside S0's edge and left it by an M6 jog whose
-  line end reached 0.05 um into S0's obstruction (top_route_03,
-  top_route_04). `flow/top_route.tcl` now blocks M7 over such an edge for
-  the second pass. That routed to 0 violations as a second pass run by hand
-  on the failed database, and has not been rebuilt by make. The top's new
-  ECO stage, which balances the partitions' clock feeds on extracted
-  parasitics by flavour swaps of their delay stages, has therefore not run
-  on a routed top; it was run only on the routed top of top_route_02 to try
-  its measurement and choice of swaps.
-- Top (figures of top_route_02, top_signoff_02): hold -23.8 ps at FF on
-  the PHV inputs into the hub and setup -11.4 ps on one scan output, both
-  from the clock balance between the top's flops and the partitions, which
-  drifted by up to 156 ps between the tree step and the routed top; the
-  levels' mean clock arrivals spread 123 ps at SS against 10 ps. The top's
-  own grid drops 2.04% (VDD) and 2.10% (VSS) against 2.0%, at the clock root
-  and feed buffers beside the clock ports, which the tree step now builds in
-  the smaller BUFx4f.
-- Flat timing of the assembly (flat_timing_02) fails on the first pass's
-  hub, on hold at the configuration ring's input and on the hub's PHV input.
-  It has to be run again once the top is rebuilt on this landing's hub.
-- Stage (signoff_stage_03): hold -1.8 ps at FF on one scan path, 14 slew
-  pins on long wires, and a drop of 1.03% on VSS against its 1.0% share. The
-  stale `mau_stage:clocks` row fails this run: the stage's clock slew now
-  passes, and the row is taken out.
-- Hub (signoff_hub_04): hold -3.2 ps at FF on two scan paths, clock slew
+- Top (top_signoff_03): setup -11.2 ps at SS in functional mode on
+  `scan_in[145]` into the hub. The path is the 400 ps input budget, an SLVT
+  port buffer and 103 ps of unbuffered wire, so the ECO's flavour swaps
+  cannot reach it. It needs a repeater, or a written reason for not timing
+  the scan inputs in functional mode; neither is done. The top's grid drops
+  2.12% on VDD against its 2.0% share, at a clk feed buffer on the top edge,
+  and 7 pins miss the slew limit. The top's levels check fails because
+  neither partition's run passes.
+- Flat timing (flat_timing_03): the same scan input misses by 105.1 ps flat,
+  so the hub's abstract is about 94 ps optimistic there, which is not yet
+  explained. Hold misses by 68.3 ps at FF at the configuration ring input
+  (`cfg_in_data` into `u_config.ring_data`) while the top's own run passes
+  hold, and by 8.2 ps on the PHV inputs into the hub.
+- Clock balance (own_checks_03): the levels' mean clk arrivals spread 30.3 ps
+  at SS and 25.0 ps at FF, against 10 ps, and the cfg_clk feeds come 17 to
+  102 ps before the top's own cfg_clk flops.
+- Stage (signoff_stage_04): hold -1.8 ps at FF on one scan path, 14 slew
+  pins on long wires, and a drop of 1.03% on VSS against its 1.0% share.
+- Hub (signoff_hub_05): hold -3.2 ps at FF on two scan paths, clock slew
   77.1 ps at TT on two pins and 79 slew pins. An ECO that added buffers and
   routed them incrementally made both partitions worse and was dropped
   (partition_eco_01), so the partitions keep no hold margin for flat timing.
-- The top's corner channel and right corridor are 16 and 19 um, above the
-  12 um limit for plain channels. Wires must turn onto partition pins on M4
+- The top's right corridor is 19 um, above the 12 um limit for plain
+  channels. Wires must turn onto partition pins on M4
   and M6 inside the channel, and three attempts at 12 um overflowed
   (top_channels_01).
 - The segment is 167,655 cells after synthesis against the planned 126,000,
@@ -160,5 +144,8 @@ What is open:
   bound. Both are stated in the plan and not covered by a test. Three of the
   hub's mutants survive because nothing at the ports or registers tells them
   apart (test plan).
+- `make ci` was not run again on a clean clone after the top's route and ECO
+  changes of this landing. CI stops at global placement and reads neither
+  script.
 - RTL freeze: the partitions at commit 598b8d2, the top at 9c82940 (plan,
   "RTL freeze").
