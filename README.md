@@ -144,8 +144,5 @@ What is open:
   bound. Both are stated in the plan and not covered by a test. Three of the
   hub's mutants survive because nothing at the ports or registers tells them
   apart (test plan).
-- `make ci` was not run again on a clean clone after the top's route and ECO
-  changes of this landing. CI stops at global placement and reads neither
-  script.
 - RTL freeze: the partitions at commit 598b8d2, the top at 9c82940 (plan,
   "RTL freeze").
