@@ -18,11 +18,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
 
 # Port electrical
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-# The clock ports take the same driver, except while the block's timing views are written:
-# write_timing_model would count that buffer into every arc.
+# Every port takes the plan's driver, except while the block's timing views are written:
+# write_timing_model counts a clock port's driver into every arc, and a data port's driver into
+# its own arcs, so that the top, which drives the pins itself, would count it twice.
 if {![info exists ::block_timing_view]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 

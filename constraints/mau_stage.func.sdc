@@ -18,11 +18,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fa
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 
 # Port electrical
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-# The clock ports take the same driver, except while the block's timing views are written:
-# write_timing_model would count that buffer into every arc.
+# Every port takes the plan's driver, except while the block's timing views are written:
+# write_timing_model counts a clock port's driver into every arc, and a data port's driver into
+# its own arcs, so that the top, which drives the pins itself, would count it twice.
 if {![info exists ::block_timing_view]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 
@@ -62,7 +62,8 @@ set_input_delay {*}$outside -max 300 [get_ports {rst_n stage_id[*]}]
 set_input_delay {*}$outside -min 20 [get_ports {rst_n stage_id[*]}]
 
 # Scan chains, clk
-# Nothing shifts in this mode. The ports keep the reset's budget, so that every path stays timed.
+# Nothing shifts in this mode, but the top times its scan inputs against its 400 ps port budget,
+# and its port buffer and a short wire follow, so the stage takes them at 450 ps.
 # The last chain is the cfg_clk chain.
 set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set scan_in_clk {}
@@ -73,7 +74,7 @@ for {set chain 0} {$chain < $ring_chain} {incr chain} {
 }
 set scan_in_clk [get_ports $scan_in_clk]
 set scan_out_clk [get_ports $scan_out_clk]
-set_input_delay {*}$outside -max 300 $scan_in_clk
+set_input_delay {*}$outside -max 450 $scan_in_clk
 set_input_delay {*}$outside -min 20 $scan_in_clk
 set_output_delay {*}$outside -max 300 $scan_out_clk
 set_output_delay {*}$outside -min 0 $scan_out_clk

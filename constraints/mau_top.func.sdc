@@ -11,11 +11,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-# The clock ports take the same driver, except while the segment's timing views are written:
-# write_timing_model would count that buffer into every arc.
+# Every port takes the plan's driver, except while the segment's timing views are written:
+# write_timing_model counts a clock port's driver into every arc, and a data port's driver into
+# its own arcs, so that a level above, which drives the pins itself, would count it twice.
 if {![info exists ::block_timing_view]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk cfg_clk}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 

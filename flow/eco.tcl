@@ -181,6 +181,71 @@ if {$role eq "repair"} {
     incr held
   }
   puts "eco: $held flops swapped to a slower flavour for hold"
+
+  # A hold miss whose launching flop could not be slowed (its other paths need the setup) gets the
+  # combinational cells of its path in a slower flavour, one step at a time, each kept only while
+  # setup still passes and the cell's output slew at the slow corner stays within 300 ps. A path
+  # without such a cell keeps its miss.
+  proc output_slew_slow {cell} {
+    global slow_scenes
+    set worst 0.0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set worst [expr {max($worst, [$vertex slew_scenes_string $edge $slow_scenes max 0 3])}]
+        }
+      }
+    }
+    return $worst
+  }
+  set path_cells {}
+  set hold_paths 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+    incr hold_paths
+    set start_cell ""
+    if {![get_property [get_property $path startpoint] is_port]} {
+      set start_cell [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+    }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set master [[sta::sta_to_db_pin $pin] getInst]
+      if {$name eq $start_cell || [[$master getMaster] isSequential] || [[$master getMaster] isBlock]} {
+        continue
+      }
+      dict set path_cells $name [[$master getMaster] getName]
+    }
+  }
+  puts "eco: $hold_paths hold paths left, [dict size $path_cells] cells on them"
+  set slowed 0
+  dict for {name master} $path_cells {
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem tag]} {
+      continue
+    }
+    set index [lsearch $flavours $tag]
+    if {$index < 0 || $index == [llength $flavours] - 1} {
+      continue
+    }
+    set slower $stem[lindex $flavours [expr {$index + 1}]]
+    set slower_master [[ord::get_db] findMaster $slower]
+    if {$slower_master eq "NULL" || [$slower_master getWidth] != [[[ord::get_db] findMaster $master] getWidth]} {
+      continue
+    }
+    set setup_before [sta::worst_slack_cmd max]
+    replace_cell [get_cells $name] $slower
+    set setup_after [sta::worst_slack_cmd max]
+    if {($setup_after < 0 && $setup_after < $setup_before) || [output_slew_slow [get_cells $name]] > 300.0} {
+      replace_cell [get_cells $name] $master
+      continue
+    }
+    incr slowed
+    puts "eco: $name $master to $slower for hold"
+  }
+  puts "eco: $slowed path cells swapped to a slower flavour for hold"
   global_route -end_incremental
 
   # Swaps, one line a cell
