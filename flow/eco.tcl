@@ -76,7 +76,11 @@ if {$role eq "repair"} {
   }
   set slow_scenes [list [sta::find_scene $slow_corner]]
   set leaves 0
-  foreach cell [get_cells clkbuf_*] {
+  # Clock gates and their delay stages drive leaves too: the hub's worst clock slew (77.1 ps at TT,
+  # signoff_hub_05) was on flops behind a gate, after its tree buffers had been swapped.
+  set tree_cells [concat [get_cells -quiet clkbuf_*] [get_cells -quiet clock_gate_delay_*] \
+    [get_cells -quiet -filter "ref_name =~ ICG*" *]]
+  foreach cell $tree_cells {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set worst 0.0
     foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {

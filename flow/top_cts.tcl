@@ -246,8 +246,13 @@ set feed_targets [dict create clk -45e-12 cfg_clk 0.0]
 set stage_delay 22e-12
 set root_stages {}
 set changed 1
+# The delay stages of every feed and of the roots stand at the clock port's nearest free point,
+# and routed, the worst static drop of the top sat on one of them (2.12% on VDD against 2.0%,
+# top_signoff_03). Each stage keeps four sites free on either side, so the group spreads over more
+# rows and rail segments.
 for {set round 0} {$round < 5} {incr round} {
   global_connect
+  set_placement_padding -instances [get_cells -quiet {clock_feed_* clock_root_*}] -left 4 -right 4
   detailed_placement
   estimate_parasitics -placement
   set offsets [feed_offsets]

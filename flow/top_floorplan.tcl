@@ -281,8 +281,9 @@ proc place_facing {ports edge_x inward} {
 }
 
 # Pins on a horizontal edge, in the given order, on every second M5 track where
-# they fit and on every track where they don't.
-proc place_along {ports edge_y inward x_low x_high} {
+# they fit and on every track where they don't, centred between x_low and x_high
+# or, with align high, ending at x_high.
+proc place_along {ports edge_y inward x_low x_high {align centre}} {
   global pin_length
   set tracks [track_list M5 [expr {$x_low + 0.2}] [expr {$x_high - 0.2}] 0]
   set step 2
@@ -293,6 +294,9 @@ proc place_along {ports edge_y inward x_low x_high} {
     error "[llength $ports] pins do not fit between $x_low and $x_high um"
   }
   set first [expr {([llength $tracks] - [llength $ports] * $step) / 2}]
+  if {$align eq "high"} {
+    set first [expr {[llength $tracks] - [llength $ports] * $step}]
+  }
   set width [um [[[[ord::get_db] getTech] findLayer M5] getWidth]]
   set k 0
   foreach port $ports {
@@ -359,8 +363,19 @@ place_along [scan_ports_of [dict get $stages 2] out] $height -1 $s2_x1 $width
 # Scan of the lower row
 # The hub's scan pins face the middle channel, so its ports sit on the
 # notch's top edge under S0, which the middle channel reaches directly. Going
-# round the hub to the bottom edge cost 100 um more.
-place_along [concat [scan_ports_of $hub in] [scan_ports_of $hub out]] $notch_y 1 $s0_x0 $notch_x
+# round the hub to the bottom edge cost 100 um more. The ports end at the
+# channel's mouth, in the order of their pins along the hub's edge: centred
+# under S0, with inputs and outputs in two groups, scan_in[145] ran 103 ps of
+# wire to its pin and missed setup in functional mode (top_signoff_03).
+proc by_pin_x {ports} {
+  set keyed {}
+  foreach port $ports {
+    lassign [[scan_pin_of $port] getAvgXY] found x y
+    lappend keyed [list $x $port]
+  }
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+place_along [by_pin_x [concat [scan_ports_of $hub in] [scan_ports_of $hub out]]] $notch_y 1 $s0_x0 $notch_x high
 place_along [scan_ports_of [dict get $stages 3] out] 0 1 $hub_x1 $s3_x0
 place_along [scan_ports_of [dict get $stages 3] in] 0 1 $s3_x1 $width
 

@@ -109,10 +109,11 @@ write_top_slack $build_dir/6_groute.slack_before
 # Repair on global-route parasitics
 # Only a route without overflow gives wires worth repairing against. The placer legalizes the new
 # cells inside an incremental route, so that only the nets it touched are routed again.
-# Routed and extracted, 45 pins came out over the slew limit (top_signoff_01), so slew is repaired
-# with 20 ps to spare.
+# Routed and extracted, 45 pins came out over the slew limit (top_signoff_01), and with 20 ps to
+# spare here still 7, up to 390 ps on a scan input wire (top_signoff_03), so slew is repaired with
+# 50 ps to spare.
 if {$overflow == 0} {
-  repair_design -slew_margin 20
+  repair_design -slew_margin 50
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/6_groute.congestion_design.rpt
