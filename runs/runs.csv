@@ -72,3 +72,6 @@ signoff_hub_05,2026-12-22,234e6aa,mau_hub,signoff (both modes),0.000,0.000,-0.00
 top_signoff_03,2026-12-22,5c01e36,mau_top,signoff (both modes),-0.011,-0.011,0.008,,0,848.9,,"25 checks pass, DRC, LVS, hold, clocks and mutants among them; open: setup -11.2 ps on scan_in[145] into the hub in functional mode, 7 slew pins, VDD drop 2.12%, levels (partitions open; the hub run was still going when levels was read), channel fault not judged"
 flat_timing_03,2026-12-22,5c01e36,assembly,flat timing (extracted),-0.105,-0.119,-0.068,,,,,"all levels from one make build; worst setup scan_in[145] into the hub in func mode; worst hold cfg_in_data into the ring head at FF (-61.7 func, -68.3 shift); crossings: hold -8.2 ps at FF (in_phv into the hub)"
 own_checks_03,2026-12-22,5c01e36,assembly,own checks,,,,,,,,"SLVT 5.09% pass; IR summed VDD 2.47% VSS 2.72% pass; scan shift 156 chains, 41,491 flops pass; four-state pass; channels 19.0 um fail; clock spread clk 30.3/25.0 ps, cfg_clk 85.3/93.3 ps (SS/FF) fail"
+partition_route_04,2026-12-22,54259ae,mau_stage,ECO and final (extracted),0.005,0.000,0.000,5,0,,,"scan inputs taken at 450 ps in func mode, views written without port drivers; groute -36 ps after repair; route to 0 violations; ECO 305 swaps (2 clock, 13 slew, 3 hold flops) from -67 ps"
+partition_route_04,2026-12-22,54259ae,mau_hub,ECO and final (extracted),0.002,0.000,0.001,97,0,,,"scan inputs taken at 500 ps in func mode, views written without port drivers; groute -128 ps after repair and re-route; route to 0 violations; ECO 202 swaps (4 clock, 58 slew, 10 hold flops) from -153 ps"
+signoff_stage_05,2026-12-22,54259ae,mau_stage,signoff (both modes),0.005,0.000,0.000,,0,,,"on partition_route_04: 26 checks pass, hold (+0.06 ps) and VSS drop among them; open: clock slew 74.0 ps at TT on 9 pins of one leaf that also clocks a bank's SRAM clock pins, 20 slew pins (worst 381 ps)"

@@ -22,19 +22,19 @@ mau_stage,bench_stale_return_cycles,4
 mau_stage,bench_throughput_mpps,1000
 mau_stage,bench_workload_from_ns,9840.5
 mau_stage,bench_workload_to_ns,12511.5
-mau_stage,cell_area_um2,5968.98
+mau_stage,cell_area_um2,5979.71
 mau_stage,core_area_um2,11957.9
 mau_stage,die_area_um2,12436.6
 mau_stage,excepted_endpoints,4284
 mau_stage,exceptions,10
-mau_stage,hold_slack_ns,-0.001792
+mau_stage,hold_slack_ns,5.8e-05
 mau_stage,max_delays_ns,1
 mau_stage,period_ns,1
-mau_stage,power_mw,39.4382
-mau_stage,setup_slack_ns,0.005548
+mau_stage,power_mw,39.5005
+mau_stage,setup_slack_ns,0.005354
 mau_stage,synth_cells,31983
 mau_stage,timed_endpoints,33278
-mau_stage,wire_length_um,441155
+mau_stage,wire_length_um,444326
 mau_top,bench_ring_write_cycles,5
 mau_top,bench_stale_return_cycles,4
 mau_top,bench_throughput_mpps,1000
