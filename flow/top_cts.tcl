@@ -167,6 +167,37 @@ proc nearest_point {port_name} {
   return [list [expr {($i + 0.5) * $grid_step}] [expr {($j + 0.5) * $grid_step}]]
 }
 
+# Long wires into the tree roots
+# repair_clock_nets cuts the wire from the clock port at 50 um, but the placer moves a buffer that
+# would stand over a partition to the nearest free row, and one cfg_clk buffer then drove 104 um of
+# wire to the register tree's root, which saw 384 ps of slew once routed (top_signoff_03) and made
+# the top's cfg_clk flops late. Each root's input wire longer than 50 um, counted in x and y, takes
+# BUFx12 along the free path, one every 40 um.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_regs_* [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$input getAvgXY] found root_x root_y
+  set length [um [expr {abs($driver_x - $root_x) + abs($driver_y - $root_y)}]]
+  if {$length <= 50.0} {
+    continue
+  }
+  search_from [nearest_free [um $driver_x] [um $driver_y]]
+  set points [lrange [feed_points [nearest_free [um $root_x] [um $root_y]] 40.0] 1 end-1]
+  if {[llength $points]} {
+    insert_chain clock_wire $net [list $input] $points
+  }
+  puts [format "clock tree: %s input wire %.1f um, %d buffers" [$inst getName] $length [llength $points]]
+}
+detailed_placement
+
 # Feeds
 # Each pin gets a chain of BUFx12 along the free path from its clock port, one every 60 um, with
 # the last next to the pin. Delay stages are added at the head of the chain below.
@@ -250,7 +281,7 @@ set changed 1
 # and routed, the worst static drop of the top sat on one of them (2.12% on VDD against 2.0%,
 # top_signoff_03). Each stage keeps four sites free on either side, so the group spreads over more
 # rows and rail segments.
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   global_connect
   set_placement_padding -instances [get_cells -quiet {clock_feed_* clock_root_*}] -left 4 -right 4
   detailed_placement
