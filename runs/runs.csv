@@ -76,3 +76,5 @@ partition_route_04,2026-12-22,54259ae,mau_stage,ECO and final (extracted),0.005,
 partition_route_04,2026-12-22,54259ae,mau_hub,ECO and final (extracted),0.002,0.000,0.001,97,0,,,"scan inputs taken at 500 ps in func mode, views written without port drivers; groute -128 ps after repair and re-route; route to 0 violations; ECO 202 swaps (4 clock, 58 slew, 10 hold flops) from -153 ps"
 signoff_stage_05,2026-12-22,54259ae,mau_stage,signoff (both modes),0.005,0.000,0.000,,0,,,"on partition_route_04: 26 checks pass, hold (+0.06 ps) and VSS drop among them; open: clock slew 74.0 ps at TT on 9 pins of one leaf that also clocks a bank's SRAM clock pins, 20 slew pins (worst 381 ps)"
 top_route_07,2026-12-22,6afad5b,mau_top,GDS and abstract,0.085,0.000,0.002,0,0,,,"partitions of partition_route_04; hub scan ports at the middle channel's mouth; cfg_clk root wire buffered; slew margin 50 at global route (935 buffers); route 18 iterations to 0 violations; ECO 37 feed swaps; feeds within -26.1 to +25.8 ps of the top's mean"
+signoff_hub_06,2026-12-22,54259ae,mau_hub,signoff (both modes),0.006,0.000,0.001,,0,,,"on partition_route_04: 25 checks pass, hold among them; open: clock slew 62.4 ps at TT on 2 pins, 253 slew pins (worst 738 ps) and one capacitance pin; slew worse than signoff_hub_05 (79 pins)"
+top_signoff_04,2026-12-22,6afad5b,mau_top,signoff (both modes),0.086,0.000,0.007,,0,1033.9,,"27 checks pass, setup (+86.3 ps), hold (+7.3 ps), IR, clocks, DRC, LVS and mutants among them; open: 5 slew pins on 3 nets (worst 355 ps), levels (partitions open), channel fault not judged"

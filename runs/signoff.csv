@@ -4,19 +4,19 @@ mau_hub,bench_stale_return_cycles,4
 mau_hub,bench_throughput_mpps,1000
 mau_hub,bench_workload_from_ns,9840.5
 mau_hub,bench_workload_to_ns,12511.5
-mau_hub,cell_area_um2,8752.8
+mau_hub,cell_area_um2,8698.69
 mau_hub,core_area_um2,16576.9
 mau_hub,die_area_um2,17139.5
 mau_hub,excepted_endpoints,5828
 mau_hub,exceptions,10
-mau_hub,hold_slack_ns,-0.00323
+mau_hub,hold_slack_ns,0.000795
 mau_hub,max_delays_ns,1
 mau_hub,period_ns,1
-mau_hub,power_mw,23.7587
-mau_hub,setup_slack_ns,0.005117
+mau_hub,power_mw,23.6015
+mau_hub,setup_slack_ns,0.005622
 mau_hub,synth_cells,37957
 mau_hub,timed_endpoints,48296
-mau_hub,wire_length_um,599006
+mau_hub,wire_length_um,599554
 mau_stage,bench_ring_write_cycles,5
 mau_stage,bench_stale_return_cycles,4
 mau_stage,bench_throughput_mpps,1000
@@ -40,16 +40,16 @@ mau_top,bench_stale_return_cycles,4
 mau_top,bench_throughput_mpps,1000
 mau_top,bench_workload_from_ns,9840.5
 mau_top,bench_workload_to_ns,12511.5
-mau_top,cell_area_um2,848.848
+mau_top,cell_area_um2,1033.87
 mau_top,core_area_um2,148730
 mau_top,die_area_um2,150503
 mau_top,excepted_endpoints,412
 mau_top,exceptions,10
-mau_top,hold_slack_ns,0.007619
+mau_top,hold_slack_ns,0.007258
 mau_top,max_delays_ns,1
 mau_top,period_ns,1
-mau_top,power_mw,160.889
-mau_top,setup_slack_ns,-0.011201
+mau_top,power_mw,185.112
+mau_top,setup_slack_ns,0.086301
 mau_top,synth_cells,1752
 mau_top,timed_endpoints,12502
-mau_top,wire_length_um,313877
+mau_top,wire_length_um,307243
