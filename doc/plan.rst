@@ -534,7 +534,15 @@ hub ``stale_i``, ``cfg_i``           in 130
 hub ``link_o``                       out 330      75 + 220 inside S0 + 35
 hub ``out_o``                        out 775      5 + 220 inside S3 + 50 + 500
 hub ``cfg_o``                        out 120
-scan ports (func / shift)            300 / 2500   tester's 2000 ps plus top wire
+stage ``scan_in`` (func / shift)     450 / 2500   func: the top's 400 + 50
+                                                  (clk chains; the cfg_clk
+                                                  chain 300); shift: tester's
+                                                  2000 ps plus top wire
+hub ``scan_in`` (func / shift)       500 / 2500   func: the top's 400 + 100,
+                                                  ports up to 250 um away
+                                                  (clk chains, as above)
+scan outputs (func / shift)          out 300 /    tester's 2000 ps plus top wire
+                                     2500
 ===================================  ===========  ===============================
 
 The four stages share one layout, so each side of the feedthrough takes its

@@ -78,3 +78,5 @@ signoff_stage_05,2026-12-22,54259ae,mau_stage,signoff (both modes),0.005,0.000,0
 top_route_07,2026-12-22,6afad5b,mau_top,GDS and abstract,0.085,0.000,0.002,0,0,,,"partitions of partition_route_04; hub scan ports at the middle channel's mouth; cfg_clk root wire buffered; slew margin 50 at global route (935 buffers); route 18 iterations to 0 violations; ECO 37 feed swaps; feeds within -26.1 to +25.8 ps of the top's mean"
 signoff_hub_06,2026-12-22,54259ae,mau_hub,signoff (both modes),0.006,0.000,0.001,,0,,,"on partition_route_04: 25 checks pass, hold among them; open: clock slew 62.4 ps at TT on 2 pins, 253 slew pins (worst 738 ps) and one capacitance pin; slew worse than signoff_hub_05 (79 pins)"
 top_signoff_04,2026-12-22,6afad5b,mau_top,signoff (both modes),0.086,0.000,0.007,,0,1033.9,,"27 checks pass, setup (+86.3 ps), hold (+7.3 ps), IR, clocks, DRC, LVS and mutants among them; open: 5 slew pins on 3 nets (worst 355 ps), levels (partitions open), channel fault not judged"
+flat_timing_04,2026-12-22,6afad5b,assembly,flat timing (extracted),0.006,0.000,-0.015,,,,,"setup met in both modes; hold func SS -10.2 ps (rst_n into the top's first reset register), func FF -15.0 ps and shift FF -13.6 ps (in_phv_data into the hub), shift SS -5.6 ps"
+own_checks_04,2026-12-22,6afad5b,assembly,own checks,,,,,,,,"SLVT 5.32% pass; IR summed VDD 2.13% VSS 2.18% pass; scan shift 156 chains, 41,491 flops pass; four-state pass; channels 16.0 and 19.0 um fail; clock spread clk 28.6/20.6 ps, cfg_clk 32.9/20.2 ps (SS/FF) fail"
