@@ -590,3 +590,19 @@ register inverted                              inverted, for every packet and
                                                are not valid, and stage 0 drops
                                                the sideband of such a slot.
 =============================================  =================================
+
+The stage's own configuration (``signoff run signoff/mau_stage.toml``, run
+signoff_stage_05) draws its mutants from the stage's RTL alone. It caught 26
+of 30 (26 needed) and 18 of 20 in control logic (14 needed). Its six
+survivors have no test of their own yet, and no argument has been worked out
+for any of them; they stand here as an open weakness of the bench:
+
+- ``mau_stage_window``: bit 1 of a constant inverted in the early-match
+  window compare of table 1;
+- ``mau_stage_held``: the single-entry count compare of table 0 stuck at 1;
+- ``mau_sram_64x256``: bit 216 of the action SRAM's write data stuck at 0;
+- ``mau_stage_key_crossbar``: bit 58 of one hash key column stuck at 0;
+- ``mau_stage_held``: ``entry_stored[1]`` of table 0 stuck at 0 in the
+  pending-allocate logic (control draw);
+- ``mau_cfg_bridge``: ``reg_done`` stuck at 0 in the busy answer of the
+  bridge (control draw).
