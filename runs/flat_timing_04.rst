@@ -38,14 +38,23 @@ configuration ring input (-68.3 ps) are gone, with the cfg_clk feeds within
 Hold still misses by 5.6 to 15.0 ps. The worst misses are the top's reset
 input into its first reset register (a path inside the top), the PHV inputs
 into the hub's input registers at FF, and two scan inputs into S3. The top's
-own sign-off passes all of these (hold +7.3 ps). Two causes are likely, and
-neither was traced path by path. First, the input budgets count from the
-mean clock arrival, and flat timing takes that mean over every flop of the
-assembly, whose levels spread 20.6 to 28.6 ps (own_checks_04). Second, the
-partitions' views were written in one session per corner and without port
-drivers, so what is left is the difference between a view and the flat
-netlist. The top keeps a 6 ps hold margin at its clock tree and 30 ps at
-global route, and after routing its own timing read +9.5 ps at FF: that is
-not enough for these ports.
+own sign-off passes all of these (hold +7.3 ps). The two worst paths were
+read in ``build/own_checks/flat_timing/func.*.worst``; in both, the input's
+clock reference is the flop that the constraints' mean-arrival helper picks,
+and flat timing picks it among every flop of the assembly:
+
+- func FF, ``in_phv_data[86]`` into the hub: the reference is a flop of S0
+  whose clock arrives at 326.7 ps, and the hub's capturing flop at 373.8 ps,
+  47 ps later. The data path is the top's port buffer and the hub's input
+  buffer (43 ps), with no hold buffer.
+- func SS, ``rst_n`` into the top's ``u_reset.core_first_reg``: the
+  reference is a hub flop at 528.0 ps, and the top's register at 694.5 ps,
+  166 ps later; a hold buffer and two buffers give 154 ps of data path.
+
+So the misses come from capturing flops that sit well after the assembly's
+mean arrival, which the top's own run, with its reference among the top's
+own flops, does not see. The levels' mean arrivals spread 20.6 to 28.6 ps
+(own_checks_04), and single flops more. The other misses were not read path
+by path.
 
 Not run: a check of the abstracts against the flat figures, path by path.
