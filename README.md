@@ -122,8 +122,10 @@ What is open:
   cannot be judged while the channel check fails on the design.
 - Flat timing (flat_timing_04): hold misses by up to 15.0 ps at FF on the
   PHV inputs into the hub's input registers and by 10.2 ps at SS on the
-  top's reset input, while the top's own run passes hold at +7.3 ps. Neither
-  the mean-arrival reference nor the views were traced path by path.
+  top's reset input, while the top's own run passes hold at +7.3 ps. In the
+  two worst paths the input's clock reference, which flat timing picks among
+  every flop of the assembly, comes 47 ps and 166 ps before the capturing
+  flop; the top's own run picks it among the top's flops.
 - Clock balance (own_checks_04): the levels' mean clk arrivals spread 28.6 ps
   at SS and 20.6 ps at FF, cfg_clk 32.9 and 20.2 ps, against 10 ps.
 - Stage (signoff_stage_05): clock slew 74.0 ps at TT on the 9 flops of one
