@@ -593,14 +593,18 @@ register inverted                              inverted, for every packet and
 
 The stage's own configuration (``signoff run signoff/mau_stage.toml``, run
 signoff_stage_05) draws its mutants from the stage's RTL alone. It caught 26
-of 30 (26 needed) and 18 of 20 in control logic (14 needed). Its six
-survivors have no test of their own yet, and no argument has been worked out
-for any of them; they stand here as an open weakness of the bench:
+of 30 (26 needed) and 18 of 20 in control logic (14 needed). One of its six
+survivors cannot change the design's behaviour: bit 216 of the action SRAM's
+write data stuck at 0 (``mau_sram_64x256``). The stage reads only the ALU
+slices of an action row, 40 bits each, so with ``SALU_COUNT`` at 2 bits 80
+to 255 are written but never read (``action_row`` in ``mau_stage``, the only
+reader of the SRAM's output). The other five have no test of their own yet,
+and no argument has been worked out for them; they stand here as an open
+weakness of the bench:
 
 - ``mau_stage_window``: bit 1 of a constant inverted in the early-match
   window compare of table 1;
 - ``mau_stage_held``: the single-entry count compare of table 0 stuck at 1;
-- ``mau_sram_64x256``: bit 216 of the action SRAM's write data stuck at 0;
 - ``mau_stage_key_crossbar``: bit 58 of one hash key column stuck at 0;
 - ``mau_stage_held``: ``entry_stored[1]`` of table 0 stuck at 0 in the
   pending-allocate logic (control draw);

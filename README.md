@@ -151,7 +151,7 @@ What is open:
   configuration write to an entry that stays reserved is retried without
   bound. Both are stated in the plan and not covered by a test. Three of the
   hub's and three of the top's mutants survive with a written reason, and
-  the six survivors of the stage's own draw have no test or reason yet (test
-  plan).
+  of the six survivors of the stage's own draw, one cannot change the
+  design's behaviour and five have no test or reason yet (test plan).
 - RTL freeze: the partitions at commit 598b8d2, the top at 9c82940 (plan,
   "RTL freeze").
