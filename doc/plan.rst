@@ -661,10 +661,15 @@ RTL freeze
 ----------
 
 The partitions' RTL (``mau_pkg.sv``, ``mau_stage*.sv``, ``mau_hub*.sv``,
-``mau_cfg*.sv`` and the shared wrappers) is frozen at commit 598b8d2, the
-one that landed their first routed databases and sign-off runs. It has not
-changed since the partitions' last synthesis. A later change needs a reason
+``mau_cfg*.sv`` and the shared wrappers) was frozen at commit 598b8d2, the
+one that landed their first routed databases and sign-off runs. Two changes
+came after it, each to meet a rule of the interface that the frozen RTL
+broke, and each followed by a rebuild of both partitions from synthesis. Commit f31c987 added the
+stage's configuration mark, so that a configuration write to a SHARED entry
+lands within the bound of the interface under its own flow at line rate.
+Commit e9bee68 made the hub drop a PHV that arrives in the cycle of a
+returned credit, as the interface states. Any further change needs a reason
 from a report, a review finding or a failing test, and goes in as an ECO
-where the frozen database allows it. The top's own RTL (``mau_top*.sv``)
+where the routed database allows it. The top's own RTL (``mau_top*.sv``)
 is frozen at commit 9c82940, which gave each partition a reset register of
 its own (run top_reset_01) and landed the top's first routed database.

@@ -69,11 +69,12 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # Clock tree, global route, detailed route, final files, GDS and abstract, and the ECO round
 define flow_route
-.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) abstract-$(1) placed-views-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) eco-route-$(1) final-$(1) gds-$(1) abstract-$(1) placed-views-$(1)
 cts-$(1): build/$(1)/5_cts.odb
 groute-$(1): build/$(1)/6_groute.odb
 route-$(1): build/$(1)/7_route.odb
 eco-$(1): build/$(1)/8_eco.odb
+eco-route-$(1): build/$(1)/9_eco_route.odb
 final-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
 abstract-$(1): build/$(1)/abstract/$(1).lef
@@ -108,7 +109,15 @@ build/$(1)/8_eco.odb: build/$(1)/8_eco.inputs
 	$$(call flow_openroad,$(1),flow/eco.tcl,8_eco_repair,ROLE=repair)
 	$$(call flow_openroad,$(1),flow/eco.tcl,8_eco_apply,ROLE=apply)
 
-build/$(1)/final.inputs: flow-force build/$(1)/8_eco.odb $(FLOW_COMMON) flow/final.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
+# Routed ECO: buffers for slew and hold on extracted parasitics, routed incrementally
+build/$(1)/9_eco_route.inputs: flow-force build/$(1)/8_eco.odb $(FLOW_COMMON) flow/eco_route.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
+	$$(flow_stamp)
+
+build/$(1)/9_eco_route.odb: build/$(1)/9_eco_route.inputs
+	$$(call flow_openroad,$(1),flow/eco_route.tcl,9_eco_extract,ROLE=extract)
+	$$(call flow_openroad,$(1),flow/eco_route.tcl,9_eco_route,ROLE=repair)
+
+build/$(1)/final.inputs: flow-force build/$(1)/9_eco_route.odb $(FLOW_COMMON) flow/final.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	$$(flow_stamp)
 
 build/$(1)/final.odb: build/$(1)/final.inputs
