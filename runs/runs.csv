@@ -104,3 +104,5 @@ own_checks_06,2026-12-23,7a6f969,assembly,own checks,,,,,,,,"SLVT 5.01% pass; IR
 release_01,2026-12-23,6274bb8,partitions,signoff --release,,,,,,,,"stage FAIL (open items under release bars; mutants 29/30 19/20 with the new bench), hub FAIL (mutants 27/30 20/20: bubble_next now caught)"
 signoff_top_07,2026-12-23,6274bb8,mau_top,signoff (both modes),0.0032,0.000,0.0121,,0,150503,1752,"same database as signoff_top_06 with --record; SIGNOFF OPEN: 27 pass, slew and clocks among them; open: levels (partitions FAIL), goals (die area 150,503), faults (channels); mutants 28/30 18/20; power 185.1 mW over the levels"
 release_top_01,2026-12-23,6274bb8,mau_top,signoff --release,0.0032,0.000,0.0121,,0,150503,1752,"SIGNOFF FAIL under the release bars: 28 pass; levels, goals (die area), faults (channels) fail"
+partition_eco_03,2026-12-23,04bf3c3,partitions,routed ECO and global-route trials (scratch),-0.235,,0.002,,0,,,"hub: repair_design and hold on extracted parasitics then a full detailed route, slew lines 119 to 18 but setup +4 to -235 ps (BUFx2 repeaters behind weak gates), hold -2 to +2 ps; stage route stopped unconverged; fanout 32, stage leaves 12/20 and hub scan_in minimum 30 judged at global route, none adopted"
+partition_route_07,2026-12-23,2a5737e,partitions,routed hold ECO and final,0.004,0.000,0.003,,0,,,"partition_route_06 databases; stage has no hold miss and keeps its routed database (setup +5 ps, hold +2 ps); hub 30 hold cells, full detailed route 11 min 39 s at 6 threads to 0 violations, setup +4 ps SS, hold +3 ps FF (was -2)"
