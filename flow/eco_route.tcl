@@ -82,13 +82,14 @@ remove_fillers
 global_route -start_incremental
 
 # Hold
-# A 3 ps margin covers the difference between this extraction's timing and sign-off's, which read
-# within 1 ps of each other in the swap ECO. Setup keeps its own margin of 0.
+# This extraction's timing read within 0.5 ps of sign-off's, so the repair keeps no margin. With a
+# margin of 3 ps it added 30 hold cells in the hub instead of 3, one of them (118.6 ps at SS) right
+# behind the in_valid port, and the top then missed setup into that pin by 28.5 ps (top_route_10).
 # Only a level with a hold miss is repaired, because any new cell costs a detailed route of the
 # whole level.
 if {[sta::worst_slack_cmd min] < 0} {
   unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 2
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 2
   set_dont_use $dont_use_cells
 }
 

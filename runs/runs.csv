@@ -106,3 +106,4 @@ signoff_top_07,2026-12-23,6274bb8,mau_top,signoff (both modes),0.0032,0.000,0.01
 release_top_01,2026-12-23,6274bb8,mau_top,signoff --release,0.0032,0.000,0.0121,,0,150503,1752,"SIGNOFF FAIL under the release bars: 28 pass; levels, goals (die area), faults (channels) fail"
 partition_eco_03,2026-12-23,04bf3c3,partitions,routed ECO and global-route trials (scratch),-0.235,,0.002,,0,,,"hub: repair_design and hold on extracted parasitics then a full detailed route, slew lines 119 to 18 but setup +4 to -235 ps (BUFx2 repeaters behind weak gates), hold -2 to +2 ps; stage route stopped unconverged; fanout 32, stage leaves 12/20 and hub scan_in minimum 30 judged at global route, none adopted"
 partition_route_07,2026-12-23,2a5737e,partitions,routed hold ECO and final,0.004,0.000,0.003,,0,,,"partition_route_06 databases; stage has no hold miss and keeps its routed database (setup +5 ps, hold +2 ps); hub 30 hold cells, full detailed route 11 min 39 s at 6 threads to 0 violations, setup +4 ps SS, hold +3 ps FF (was -2)"
+top_route_10,2026-12-23,2a5737e,mau_top,final (extracted),-0.0285,-0.0285,0.0172,0,0,,,"partitions of partition_route_07; the hub's ECO hold cell behind in_valid raises its setup to 107.8 ps and the top misses in_phv_valid to u_hub/in_valid by 28.5 ps at SS; sign-off run stopped; the ECO's hold margin set to 0"

@@ -4,37 +4,37 @@ mau_hub,bench_stale_return_cycles,4
 mau_hub,bench_throughput_mpps,1000
 mau_hub,bench_workload_from_ns,9840.5
 mau_hub,bench_workload_to_ns,12511.5
-mau_hub,cell_area_um2,8698.69
+mau_hub,cell_area_um2,8769.97
 mau_hub,core_area_um2,16576.9
 mau_hub,die_area_um2,17139.5
 mau_hub,excepted_endpoints,5828
 mau_hub,exceptions,10
-mau_hub,hold_slack_ns,0.000795
+mau_hub,hold_slack_ns,0.003002
 mau_hub,max_delays_ns,1
 mau_hub,period_ns,1
-mau_hub,power_mw,23.6015
-mau_hub,setup_slack_ns,0.005622
-mau_hub,synth_cells,37957
+mau_hub,power_mw,23.7293
+mau_hub,setup_slack_ns,0.004413
+mau_hub,synth_cells,37968
 mau_hub,timed_endpoints,48296
-mau_hub,wire_length_um,599554
+mau_hub,wire_length_um,597651
 mau_stage,bench_ring_write_cycles,5
 mau_stage,bench_stale_return_cycles,4
 mau_stage,bench_throughput_mpps,1000
 mau_stage,bench_workload_from_ns,9840.5
 mau_stage,bench_workload_to_ns,12511.5
-mau_stage,cell_area_um2,5979.71
-mau_stage,core_area_um2,11957.9
-mau_stage,die_area_um2,12436.6
+mau_stage,cell_area_um2,6001.35
+mau_stage,core_area_um2,12009.3
+mau_stage,die_area_um2,12488.9
 mau_stage,excepted_endpoints,4284
 mau_stage,exceptions,10
-mau_stage,hold_slack_ns,5.8e-05
+mau_stage,hold_slack_ns,0.002405
 mau_stage,max_delays_ns,1
 mau_stage,period_ns,1
-mau_stage,power_mw,39.5005
-mau_stage,setup_slack_ns,0.005354
-mau_stage,synth_cells,31983
-mau_stage,timed_endpoints,33278
-mau_stage,wire_length_um,444326
+mau_stage,power_mw,39.4459
+mau_stage,setup_slack_ns,0.005027
+mau_stage,synth_cells,32107
+mau_stage,timed_endpoints,33338
+mau_stage,wire_length_um,436820
 mau_top,bench_ring_write_cycles,5
 mau_top,bench_stale_return_cycles,4
 mau_top,bench_throughput_mpps,1000
