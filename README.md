@@ -14,30 +14,31 @@ times), `mau_hub` and `mau_top`.
 **Status: not signed off.** `make` takes every level from an empty build
 folder to GDS and the hand-off abstracts, `make views` writes the hand-off
 views, and every level has had a full `signoff run` in both modes (`func`,
-`shift`) on that build, with the assembly timed flat on their extracted
-parasitics. No level passes yet. The top passes everything but the checks
-that follow its partitions and the outline. The stage is held by signal slew
-and one clock leaf, the hub by signal slew and a hold miss of 1.6 ps on three
-scan connections, and the assembly by one setup miss flat and the two plain
-channels over 12 um, which also keep the die over its outline goal. Every
-miss stands in `signoff/pending` with its figure and cause, and the list
-below repeats them.
+`shift`), with the assembly timed flat on their extracted parasitics. No
+level passes yet. The hub's hold is now closed by a routed hold ECO, so both
+partitions are held only by signal slew, and the stage also by one clock
+leaf. The top passed everything but the checks that follow its partitions
+and the outline on the previous build (signoff_top_07). On this build its
+own final timing misses setup by 0.1 ps on the scan input that also misses
+flat (top_route_11), and its sign-off run had not finished at this commit.
+Every miss stands in `signoff/pending` with its figure and cause.
 
-The figures come from one build from an empty build folder: the partitions
-of partition_route_06 (scripts of commit 25c963b) with signoff_stage_07 and
-signoff_hub_08, the top of top_route_09 (commit 946c476) with
-signoff_top_07, and the assembly in flat_timing_06 and own_checks_06
-(scripts of commit 7a6f969). See `runs/runs.csv`, `runs/*.rst`,
+The partition figures come from partition_route_08 (the routed databases of
+partition_route_06 with the routed hold ECO of commit 79f88cb) and its runs
+signoff_stage_08 and signoff_hub_10. The top and assembly figures marked
+"previous build" come from top_route_09, signoff_top_07, flat_timing_06 and
+own_checks_06, on the partitions before the hold ECO. Flat timing and the own
+checks were not run again on this build. See `runs/runs.csv`, `runs/*.rst`,
 `runs/signoff_*.txt` and `runs/own_checks_06.txt`.
 
 ## Targets and results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage +5.0 ps, hub +4.5 ps, top +3.2 ps; flat -22.1 ps on one scan input into the hub (func) | signoff_stage_07, signoff_hub_08, signoff_top_07, flat_timing_06 | met per level, missed flat |
-| hold, SS and FF, 10 ps uncertainty | no violation | stage +2.4 ps, top +12.1 ps; hub -1.6 ps at FF on 3 scan connections; flat -1.6 ps at FF in the hub (the same three connections); every level boundary +1.5 ps or more | same | missed in the hub |
-| slew | Liberty's 320 ps | stage 42 pins over at SS (worst 351 ps), hub 97 (worst 659 ps), top none | same | missed in the partitions |
-| clock slew at TT | 60 ps | stage 63.2 ps on 4 pins of one leaf; hub 45.6 ps; top 55.0 ps | same | missed in the stage |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage +5.0 ps, hub +5.1 ps; top -0.1 ps in its own final timing on `scan_in[146]` into the hub (top_route_11), +3.2 ps on the previous build; flat -22.1 ps on the same scan input (func, previous build) | signoff_stage_08, signoff_hub_10, top_route_11, signoff_top_07, flat_timing_06 | met in the partitions, missed at the top and flat |
+| hold, SS and FF, 10 ps uncertainty | no violation | stage +2.4 ps, hub +0.03 ps (three hold cells from the routed hold ECO; -1.6 ps before), top +12.0 ps in its own final timing; every level boundary +1.5 ps or more flat (previous build) | signoff_stage_08, signoff_hub_10, top_route_11, flat_timing_06 | met per level |
+| slew | Liberty's 320 ps | stage 42 pins over at SS (worst 351 ps), hub 97 (worst 659 ps), top none (previous build) | signoff_stage_08, signoff_hub_10, signoff_top_07 | missed in the partitions |
+| clock slew at TT | 60 ps | stage 63.2 ps on 4 pins of one leaf; hub 45.6 ps; top 55.0 ps (previous build) | signoff_stage_08, signoff_hub_10, signoff_top_07 | missed in the stage |
 | routing, DRC, LVS trace | clean | router: 0 violations on every level; sign-off routing, DRC and LVS clean on every level (the kit has no LVS deck, so LVS is a trace of the metal to the cells' pins) | partition_route_06, top_route_09, signoff runs | met |
 | cells | about 126,000 | 168,148 after synthesis (4 x 32,107 + 37,968 + 1,752); 209,466 placed cells over the assembly with taps and buffers | signoff runs, own `slvt_share.sh` (own_checks_06) | above plan with `SALU_COUNT` 2, the lowest accepted value |
 | SRAM macros | 22 | 14 (4 x 3 + 2), from `SALU_COUNT` 2 | synth_salu_01 | follows the cell count |
@@ -97,8 +98,9 @@ ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`.
     make cases     # regenerate the bench cases from the reference model
     make bench     # signoff's design and bench checks at the top
 
-A partition takes about 55 minutes (stage, 7 threads) to 70 minutes (hub,
-6 threads) from RTL to GDS, most of it in detailed routing, and the top about
+A partition takes about 55 minutes (stage, 7 threads) to 85 minutes (hub,
+6 threads, with its routed hold ECO) from RTL to GDS, most of it in detailed
+routing, and the top about
 35 minutes on 14 threads once the partitions' views exist. Those thread counts
 are the Makefile's defaults, since detailed routing repeats exactly only at a
 fixed count, and `THREADS=n` on the command line overrides them. A full sign-off run
@@ -125,25 +127,28 @@ budgets, the bus plan and the integration notes are in place (`make views`,
 
 What is open:
 
-- Stage (signoff_stage_07): 42 pins over the 320 ps slew limit, worst 351 ps,
-  41 of them on one placement buffer with 107 loads; clock slew 63.2 ps at
-  TT on 4 pins of one gated leaf whose slew is its routed wire's (its nearest
-  pins read 12 to 24 ps).
-- Hub (signoff_hub_08): 97 slew pins, worst 659 ps, on small placement
+- Stage (signoff_stage_08): 42 pins over the 320 ps slew limit, worst 351 ps,
+  41 of them behind one placement buffer with 107 loads; clock slew 63.2 ps
+  at TT on 4 pins of one gated leaf whose slew is its routed wire's. A
+  fanout limit, smaller clock leaves and slew repair in a routed ECO were
+  tried and not adopted (partition_eco_03).
+- Hub (signoff_hub_10): 97 slew pins, worst 659 ps, on small placement
   buffers that drive long wires whose extracted capacitance is over twice
   the estimate that every repair step sees, and on one net with 135 loads.
   The hub's global route still overflows 41 times before detailed routing.
-  Hold misses by 1.6 ps at FF on three scan connections from one flop's QN
-  straight to the next flop's SI, which the ECO's flavour swaps cannot mend.
-- Flat timing (flat_timing_06): setup misses by 22.1 ps at SS in `func` on
-  `scan_in[146]` into the hub's queue head register. The hub repaired hold
-  at that input against its own clock and put 405 ps of hold buffers on it,
-  while flat the core scan inputs count from a register of S0 whose clock is
-  89 ps later than the capturing flop's. Neither level misses alone. The
-  flat hold misses are the hub's own.
-- Top (signoff_top_07): the levels check fails with its partitions, and the
-  channel check's fault cannot be judged while the channel check fails on
-  the design.
+  Slew repair in a routed ECO mended most of them but cost 239 ps of setup
+  (partition_eco_03).
+- Flat timing (flat_timing_06, previous build) and the top's own final
+  timing (top_route_11): setup misses on `scan_in[146]` into the hub's queue
+  head register, by 22.1 ps flat and by 0.1 ps at the top. The hub repaired
+  hold at that input against its own clock and put 405 ps of hold buffers on
+  it, while the top counts the core scan inputs from a register whose clock
+  is 89 ps later than the capturing flop's. A larger hold minimum at the hub's
+  scan inputs was tried and not adopted (partition_eco_03).
+- Top: its sign-off run on this build (signoff_top_08) had not finished at
+  this commit. On the previous build (signoff_top_07) the levels check failed
+  with its partitions, and the channel check's fault could not be judged
+  while the channel check fails on the design.
 - Channels and die area: the corner channel between S0 and S1 is 16.0 um and
   the right corridor 19.0 um, above the 12 um limit for plain channels, so
   the box is 548.6 x 274.3 um (150,503 um2) against the outline goal of
@@ -170,7 +175,7 @@ What is open:
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. Its figures come from
+Release 1.0 is commit 04bf3c3, the first commit that carried this section. The build after it is described at the end of this section. Its figures come from
 one build made by make from an empty build folder: the partitions with the
 scripts of commit 25c963b (partition_route_06), the top with those of
 946c476 (top_route_09), and `make views` on that build (88 files and a
@@ -199,9 +204,15 @@ Pending, with figure and cause (`signoff/pending`):
 | stage slew | 42 pins, worst 351 ps | one placement buffer with 107 loads; repair sees estimated wires and no fanout limit |
 | stage clock slew | 63.2 ps at TT on 4 pins | one gated leaf whose slew is its routed wire's |
 | hub slew | 97 pins, worst 659 ps | small placement buffers on long wires, extracted over twice the estimate; overflow 41 before detailed routing |
-| hub hold | -1.6 ps at FF on 3 endpoints | QN to SI scan connections with no cell; the ECO only swaps flavours |
 | top levels | partitions not passing | follows the two rows above |
 | top goals | die area 150,503 um2 against 143,000 | the two channels over 12 um |
 | top faults | channel fault not judged | the channel check fails on the design |
 | channels | 16.0 and 19.0 um against 12 um | wires turn onto edge pins inside vertical channels; three attempts recorded |
 | flat timing | func setup -22.1 ps on one scan input; hold -1.6 ps | hub hold buffers on its scan input against a clock 89 ps earlier than the port group's reference |
+
+After the release, the partitions gained a routed hold ECO (commit
+79f88cb). It adds hold cells only where a level misses hold, so the stage
+kept its database and the hub got three cells. The hub's hold row is closed
+(signoff_hub_10), and the hub's row in the table above then applies to
+slew alone. The release runs were not repeated on this build, and the top's
+sign-off run and flat timing on it had not finished at this commit.
