@@ -109,4 +109,4 @@ partition_route_07,2026-12-23,2a5737e,partitions,routed hold ECO and final,0.004
 top_route_10,2026-12-23,2a5737e,mau_top,final (extracted),-0.0285,-0.0285,0.0172,0,0,,,"partitions of partition_route_07; the hub's ECO hold cell behind in_valid raises its setup to 107.8 ps and the top misses in_phv_valid to u_hub/in_valid by 28.5 ps at SS; sign-off run stopped; the ECO's hold margin set to 0"
 partition_route_08,2026-12-23,79f88cb,partitions,routed hold ECO (no margin) and final,0.004,0.000,0.000,,0,,,"stage keeps its routed database (final.odb byte-identical to partition_route_07); hub 3 hold cells on the QN to SI scan connections, detailed route to 0 violations; sign-off hub hold passes (signoff_hub_10)"
 signoff_hub_10,2026-12-23,79f88cb,mau_hub,signoff (both modes),0.0051,0.000,0.00003,,0,17140,37968,"SIGNOFF OPEN: 26 pass, slack and clocks among them; open: electrical (97 slew pins at SS); power 23.7 mW"
-top_route_11,2026-12-23,79f88cb,mau_top,final (extracted),-0.0001,-0.0001,0.0120,0,0,,,"partitions of partition_route_08; the top's own final timing misses setup by 0.1 ps at SS on scan_in[146] into u_hub (the flat miss of flat_timing_06, now seen at the top); sign-off run signoff_top_08 started on this database"
+top_route_11,2026-12-23,79f88cb,mau_top,final (extracted),-0.0001,-0.0001,0.0120,0,0,,,"partitions of partition_route_08; the top's own final timing reads -0.1 ps at SS on scan_in[146] into u_hub (the flat miss of flat_timing_06); its sign-off run signoff_top_08 passes slack there (setup +3.2 ps, hold +12.1 ps)"

@@ -17,10 +17,11 @@ views, and every level has had a full `signoff run` in both modes (`func`,
 `shift`), with the assembly timed flat on their extracted parasitics. No
 level passes yet. The hub's hold is now closed by a routed hold ECO, so both
 partitions are held only by signal slew, and the stage also by one clock
-leaf. The top passed everything but the checks that follow its partitions
-and the outline on the previous build (signoff_top_07). On this build its
-own final timing misses setup by 0.1 ps on the scan input that also misses
-flat (top_route_11), and its sign-off run had not finished at this commit.
+leaf. On this build the top's sign-off run (signoff_top_08) passes slack
+(setup +3.2 ps, hold +12.1 ps) and electrical; it had not finished its
+remaining checks at this commit. On the previous build (signoff_top_07) the
+top passed everything but the checks that follow its partitions and the
+outline.
 Every miss stands in `signoff/pending` with its figure and cause.
 
 The partition figures come from partition_route_08 (the routed databases of
@@ -35,8 +36,8 @@ checks were not run again on this build. See `runs/runs.csv`, `runs/*.rst`,
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage +5.0 ps, hub +5.1 ps; top -0.1 ps in its own final timing on `scan_in[146]` into the hub (top_route_11), +3.2 ps on the previous build; flat -22.1 ps on the same scan input (func, previous build) | signoff_stage_08, signoff_hub_10, top_route_11, signoff_top_07, flat_timing_06 | met in the partitions, missed at the top and flat |
-| hold, SS and FF, 10 ps uncertainty | no violation | stage +2.4 ps, hub +0.03 ps (three hold cells from the routed hold ECO; -1.6 ps before), top +12.0 ps in its own final timing; every level boundary +1.5 ps or more flat (previous build) | signoff_stage_08, signoff_hub_10, top_route_11, flat_timing_06 | met per level |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage +5.0 ps, hub +5.1 ps, top +3.2 ps; flat -22.1 ps on `scan_in[146]` into the hub (func, previous build) | signoff_stage_08, signoff_hub_10, signoff_top_08 (slack check), flat_timing_06 | met per level, missed flat |
+| hold, SS and FF, 10 ps uncertainty | no violation | stage +2.4 ps, hub +0.03 ps (three hold cells from the routed hold ECO; -1.6 ps before), top +12.1 ps; every level boundary +1.5 ps or more flat (previous build) | signoff_stage_08, signoff_hub_10, signoff_top_08 (slack check), flat_timing_06 | met per level |
 | slew | Liberty's 320 ps | stage 42 pins over at SS (worst 351 ps), hub 97 (worst 659 ps), top none (previous build) | signoff_stage_08, signoff_hub_10, signoff_top_07 | missed in the partitions |
 | clock slew at TT | 60 ps | stage 63.2 ps on 4 pins of one leaf; hub 45.6 ps; top 55.0 ps (previous build) | signoff_stage_08, signoff_hub_10, signoff_top_07 | missed in the stage |
 | routing, DRC, LVS trace | clean | router: 0 violations on every level; sign-off routing, DRC and LVS clean on every level (the kit has no LVS deck, so LVS is a trace of the metal to the cells' pins) | partition_route_06, top_route_09, signoff runs | met |
@@ -138,15 +139,16 @@ What is open:
   The hub's global route still overflows 41 times before detailed routing.
   Slew repair in a routed ECO mended most of them but cost 239 ps of setup
   (partition_eco_03).
-- Flat timing (flat_timing_06, previous build) and the top's own final
-  timing (top_route_11): setup misses on `scan_in[146]` into the hub's queue
-  head register, by 22.1 ps flat and by 0.1 ps at the top. The hub repaired
+- Flat timing (flat_timing_06, previous build): setup misses by 22.1 ps on
+  `scan_in[146]` into the hub's queue head register. The top's own flow
+  timing read -0.1 ps on the same path (top_route_11), while the top's
+  sign-off passes it (+3.2 ps). The hub repaired
   hold at that input against its own clock and put 405 ps of hold buffers on
   it, while the top counts the core scan inputs from a register whose clock
   is 89 ps later than the capturing flop's. A larger hold minimum at the hub's
   scan inputs was tried and not adopted (partition_eco_03).
-- Top: its sign-off run on this build (signoff_top_08) had not finished at
-  this commit. On the previous build (signoff_top_07) the levels check failed
+- Top: its sign-off run on this build (signoff_top_08) had passed slack and
+  electrical but not finished at this commit. On the previous build (signoff_top_07) the levels check failed
   with its partitions, and the channel check's fault could not be judged
   while the channel check fails on the design.
 - Channels and die area: the corner channel between S0 and S1 is 16.0 um and
@@ -215,4 +217,4 @@ After the release, the partitions gained a routed hold ECO (commit
 kept its database and the hub got three cells. The hub's hold row is closed
 (signoff_hub_10), and the hub's row in the table above then applies to
 slew alone. The release runs were not repeated on this build, and the top's
-sign-off run and flat timing on it had not finished at this commit.
+sign-off run had passed slack and electrical but not finished at this commit, and flat timing was not run on it.
