@@ -72,12 +72,12 @@ segment's 500 ps output budget at S3's ``ft_o``.
 Budget table
 ------------
 
-Delays in ps, given as max / min. "Flat hold" is the worst hold slack of the
-group's register paths at the fast corner in ``func`` mode, from the flat
-timing of the assembly in run flat_timing_05 (its boundary lines, printed in
-own_checks_05). Where that run gives no figure for the group, the table says
-so. Where it gives a figure only for the pair of levels and not for the
-group alone, the figure is a bound ("at least").
+Delays in ps, given as max / min. The last column gives the group's worst
+setup slack at SS and worst hold slack at FF in ``func``, over every
+instance of the partition (named for the stage), from the flat timing of
+the release build (flat_timing_07, table ``runs/port_slack_07.txt``). Groups
+that the top ties are left out of the worst. The one negative figure, the
+hub's ``scan_in`` at -22.1 ps, is a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -89,21 +89,21 @@ group alone, the figure is a bound ("at least").
      - func
      - shift
      - derivation
-     - flat hold, func FF (flat_timing_05)
+     - flat slack in func, setup at SS / hold at FF (port_slack_07)
    * - stage
      - in: ``phv_i_valid``, ``phv_i_side[*]``, ``phv_i_data[*]``
      - clk
      - 180 / 20
      - 180 / 20
      - R + corridor = 175, rounded up
-     - +23.9 (S1, from S0), S2 +38.6, S3 +67.4, S0 at least +40.3
+     - +358.4 (S3) / +21.3 (S1)
    * - stage
      - out: ``phv_o_valid``, ``phv_o_side[*]``, ``phv_o_data[*]``
      - clk
      - 120 / 0
      - 120 / 0
      - corridor + receiving side = 115, rounded up
-     - as ``phv_i`` of the next stage, S3 to hub +49.6
+     - +358.4 (S2) / +21.3 (S0)
    * - stage
      - in: ``ring_i_word[*]``
      - clk
@@ -111,28 +111,28 @@ group alone, the figure is a bound ("at least").
      - 300 / 20
      - the next stage's ring register stands at its far edge, so the word
        crosses that stage (about 300 ps with repeaters)
-     - +107.8 (S1, from S2), S0 +127.1, S2 +216.9, S3 tied
+     - +177.6 (S2) / +118.5 (S1)
    * - stage
      - out: ``ring_o_word[*]``
      - clk
      - 120 / 0
      - 120 / 0
      - as ``phv_o``
-     - as ``ring_i`` of the previous stage, S0 open
+     - +177.6 (S3) / +118.5 (S2)
    * - stage
      - in: ``ft_i_valid``, ``ft_i_side[*]``, ``ft_i_data[*]``
      - clk
      - 200 / 20
      - 200 / 20
      - hub's link register (R) + corner channel = 200
-     - not given (S1 and S2 tied)
+     - +95.1 (S3) / +43.9 (S0)
    * - stage
      - out: ``ft_o_valid``, ``ft_o_side[*]``, ``ft_o_data[*]``
      - clk
      - 550 / 0
      - 550 / 0
      - segment's 500 at ``out_phv`` + 50 of top port buffer and wire
-     - not given (S1 and S2 open)
+     - +95.1 (S3) / +43.9 (S0)
    * - stage
      - in: ``rst_n``, ``stage_id[*]``
      - clk
@@ -140,7 +140,7 @@ group alone, the figure is a bound ("at least").
      - 300 / 20
      - the top's reset register and its feed, up to 300 um (``stage_id`` is
        tied in the top)
-     - +31.0 (S1), S0 +40.3, S2 +42.3, S3 +66.0
+     - +354.9 (S3) / +35.4 (S1)
    * - stage
      - in: ``scan_in[0:26]``
      - clk
@@ -148,70 +148,70 @@ group alone, the figure is a bound ("at least").
      - 2500 / 0
      - func: the top's 400 + 50 of port buffer and wire. Shift: tester's 2000
        + 500 of top wire
-     - not given
+     - +54.2 (S2) / +1.5 (S3)
    * - stage
      - out: ``scan_out[0:26]``
      - clk
      - 300 / 0
      - 2500 / 0
      - shift: tester's 2000 + 500 of top wire
-     - not given
+     - +130.1 (S2) / +67.6 (S0)
    * - stage
      - in: ``cfg_i_valid``, ``cfg_i_data[*]``
      - cfg_clk
      - 180 / 20
      - 180 / 20
      - R + corridor, as ``phv_i``
-     - at least +23.9 (S1), from the boundary figures, which ``clk`` sets
+     - +4446.1 (S3) / +57.0 (S0)
    * - stage
      - out: ``cfg_o_valid``, ``cfg_o_data[*]``
      - cfg_clk
      - 120 / 0
      - 120 / 0
      - as ``phv_o``
-     - as ``cfg_i`` of the next node
+     - +4446.1 (S2) / +64.6 (S0)
    * - stage
      - in: ``cfg_rst_n``
      - cfg_clk
      - 300 / 20
      - 300 / 20
      - as ``rst_n``
-     - not given
+     - +3671.0 (S3) / +104.6 (S0)
    * - stage
      - in: ``scan_in[27]``
      - cfg_clk
      - 300 / 0
      - 2500 / 0
      - func: no derivation in the plan. Shift: as the ``clk`` chains
-     - not given
+     - +2362.3 (S0) / +50.8 (S1)
    * - stage
      - out: ``scan_out[27]``
      - cfg_clk
      - 300 / 0
      - 2500 / 0
      - as ``scan_out[0:26]``
-     - not given
+     - +2388.5 (S3) / +105.5 (S2)
    * - hub
      - in: ``in_valid``, ``in_data[*]``
      - clk
      - 450 / 0
      - 450 / 0
      - the segment's 400 + 50 of top port buffer and wire
-     - +10.2 (``in_phv_data[336]``), the worst crossing of the assembly
+     - +125.1 / +12.9
    * - hub
      - out: ``in_credit``
      - clk
      - 500 / 0
      - 500 / 0
      - the segment's 450 + 50
-     - not given
+     - +70.7 / +197.8
    * - hub
      - in: ``stale_i_valid``, ``stale_i_side[*]``, ``stale_i_data[*]``
      - clk
      - 130 / 20
      - 130 / 20
      - S3's pin register (R) + plain channel
-     - +49.6
+     - +395.9 / +83.3
    * - hub
      - out: ``link_o_valid``, ``link_o_side[*]``, ``link_o_data[*]``
      - clk
@@ -219,7 +219,7 @@ group alone, the figure is a bound ("at least").
      - 330 / 0
      - corner channel 75 + S0's feedthrough 220 + the entry station's wire
        and setup 35
-     - not given
+     - +265.3 / +43.9
    * - hub
      - out: ``out_o_valid``, ``out_o_data[*]``
      - clk
@@ -227,14 +227,14 @@ group alone, the figure is a bound ("at least").
      - 775 / 0
      - channel 5 + S3's feedthrough 220 + top port buffer and wire 50 + the
        segment's 500
-     - not given (ends at a segment port)
+     - +95.1 / +105.7
    * - hub
      - in: ``rst_n``
      - clk
      - 300 / 20
      - 300 / 20
      - as the stage's ``rst_n`` (not in the plan's table)
-     - +68.2
+     - +481.8 / +87.7
    * - hub
      - in: ``scan_in[0:39]``
      - clk
@@ -242,56 +242,49 @@ group alone, the figure is a bound ("at least").
      - 2500 / 0
      - func: the top's 400 + 100, because the ports lie up to 250 um away.
        Shift: as the stage
-     - not given
+     - -22.1 / +87.3
    * - hub
      - out: ``scan_out[0:39]``
      - clk
      - 300 / 0
      - 2500 / 0
      - as the stage
-     - not given
+     - +157.8 / +71.6
    * - hub
      - in: ``cfg_i_valid``, ``cfg_i_data[*]``
      - cfg_clk
      - 130 / 20
      - 130 / 20
      - S3's pin register (R) + plain channel
-     - at least +49.6 (the S3 to hub figure is for ``clk``)
+     - +4500.1 / +91.2
    * - hub
      - out: ``cfg_o_valid``, ``cfg_o_data[*]``
      - cfg_clk
      - 120 / 0
      - 120 / 0
      - as the stage's ``cfg_o``
-     - +45.9 (into the top's tail register)
+     - +4563.1 / +48.9
    * - hub
      - in: ``cfg_rst_n``
      - cfg_clk
      - 300 / 20
      - 300 / 20
      - as the stage's (not in the plan's table)
-     - not given
+     - +3897.0 / +497.9
    * - hub
      - in: ``scan_in[40]``
      - cfg_clk
      - 300 / 0
      - 2500 / 0
      - as the stage's ``scan_in[27]``
-     - not given
+     - +2409.6 / +85.8
    * - hub
      - out: ``scan_out[40]``
      - cfg_clk
      - 300 / 0
      - 2500 / 0
      - as the stage's ``scan_out[27]``
-     - not given
-
-Run flat_timing_05 prints no setup slack per group. Its worst setup paths
-lie inside a partition (+5.8 ps in ``func`` at SS in the hub, +439.4 ps in
-``shift`` at SS in S0), so every group has at least that. Its worst hold
-paths lie inside the hub (+0.3 ps in ``func`` and +2.6 ps in ``shift`` at
-FF), and no path that crosses a partition edge has less than +10.2 ps of
-hold in ``func`` at FF.
+     - +2430.6 / +135.4
 
 Slack of every group
 --------------------
@@ -310,10 +303,11 @@ matches no port, if a partition port belongs to no group or to two, or if a
 slack cannot be read. A group that the top connects but no check times is
 written as ``untimed`` in the table, and the script fails on it too.
 The table is committed with the record of the flat timing run that it was
-made from. The first one is ``runs/port_slack_06.txt``, from flat_timing_06
-of the build of partition_route_06 and top_route_09; every group is timed
-there and the script passed. The hold column of the table above is still
-that of flat_timing_05's own lines.
+made from. ``runs/port_slack_07.txt`` comes from flat_timing_07 of the
+release build, and every group is timed there. It is identical, group by
+group, to ``runs/port_slack_06.txt`` of the build before the hub's routed
+hold ECO, because the three hold cells of that ECO sit on scan connections
+inside the hub.
 
 Where the figures disagree
 --------------------------

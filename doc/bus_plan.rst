@@ -182,84 +182,104 @@ give 646.
 Slack and wire delay
 --------------------
 
-The flat timing of the assembly gives, for each pair of levels that a
-register path joins, the worst hold slack between them. Run flat_timing_05
-printed these lines (own_checks_05 repeats them). It printed no setup slack
-and no wire delay for a single bus. The only per-hop setup figures on record
-come from a fresh global route of top_route_07's repaired database in
-top_channels_02, so they are global-route estimates of the build before
-the last one.
+The figures below come from ``make port-slack`` on the flat timing of the
+release build (flat_timing_07, ``runs/port_slack_07.txt``), in ``func``.
+Setup is at SS and hold at FF, each for the worst bit of the receiving
+port group. The crossing is the time at SS from the sending side's last
+pin, or the top's launching register or port, to the receiving side's first
+pin for the worst setup bit, and the wire is the part of it that is net
+delay. Top cells are the top's repeaters and buffers on that stretch.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 26 26
+   :widths: 28 26 16 30
 
    * - bus
-     - worst hold slack, func FF (flat_timing_05)
-     - setup slack at SS, global route (top_channels_02, on top_route_07)
-     - routed wire delay of the worst bit
-   * - entry link, hub to station
-     - not printed
-     - 361.8 ps
-     - not recorded
-   * - entry station to S0
-     - at least +40.3 ps (top to S0, which the plan's "Clocking" gives to
-       the reset path)
-     - not recorded
-     - not recorded
+     - worst setup slack, ps (bit)
+     - worst hold slack, ps
+     - crossing / wire, ps, at SS
+   * - entry link, hub ``link_o`` to S0 ``ft_i``
+     - +265.3 (``link_o_side[120]``)
+     - +43.9
+     - 213.7 / 75.8, 3 top cells
+   * - S0 feedthrough out to the entry station
+     - as above (one path)
+     - +43.9
+     - 49.3 / 49.3, none
+   * - entry station to S0 ``phv_i``
+     - +430.0 (``phv_i_data[487]``)
+     - +48.1
+     - 98.5 / 9.5, 1 top cell
    * - forward PHV, S0 to S1
-     - +23.9 ps
-     - not recorded
-     - not recorded
+     - +510.6 (``phv_i_data[290]``)
+     - +21.3
+     - 2.5 / 2.5, none
    * - forward PHV, S1 to S2
-     - +38.6 ps
-     - not recorded
-     - not recorded
+     - +511.4 (``phv_i_data[290]``)
+     - +28.4
+     - 1.2 / 1.2, none
    * - forward PHV, S2 to S3
-     - +67.4 ps
-     - 454.4 ps
-     - not recorded
+     - +358.4 (``phv_i_data[221]``)
+     - +61.4
+     - 131.9 / 71.8, 1 top cell
    * - stale return, S3 to hub
-     - +49.6 ps
-     - not recorded
-     - not recorded
+     - +395.9 (``stale_i_data[122]``)
+     - +83.3
+     - 2.1 / 2.1, none
    * - ring, S3 to S2
-     - +216.9 ps
-     - 181.4 ps
-     - not recorded
+     - +177.6 (``ring_i_word[66]``)
+     - +216.1
+     - 63.5 / 63.5, none
    * - ring, S2 to S1
-     - +107.8 ps
-     - not recorded
-     - not recorded
+     - +289.6 (``ring_i_word[66]``)
+     - +118.5
+     - 1.1 / 1.1, none
    * - ring, S1 to S0
-     - +127.1 ps
-     - not recorded
-     - not recorded
-   * - PHV output, hub to ``out_phv``
-     - ends at a port, not in the boundary lines
-     - not recorded
-     - not recorded
+     - +284.0 (``ring_i_word[66]``)
+     - +130.2
+     - 2.3 / 2.3, none
+   * - PHV output, hub ``out_o`` to S3 ``ft_i``
+     - +95.1 (``out_o_data[343]``, to the port)
+     - +105.7
+     - 122.4 / 1.0, 1 top cell
+   * - PHV output, S3 ``ft_o`` to ``out_phv``
+     - as above (one path)
+     - +105.7
+     - 78.4 / 23.6, 1 top cell
+   * - configuration ring, top head to S0
+     - +4573.2 (``cfg_i_valid``)
+     - +57.0
+     - 63.7 / 4.7, 1 top cell
+   * - configuration ring, S2 to S3
+     - +4446.1 (``cfg_i_valid``)
+     - +111.4
+     - 58.1 / 58.1, none
    * - configuration ring, hub to tail register
-     - +45.9 ps (``cfg_clk``)
-     - not recorded
-     - not recorded
-   * - core reset, top to S0, S1, S2, S3, hub
-     - +40.3, +31.0, +42.3, +66.0, +68.2 ps
-     - not recorded
-     - not recorded
+     - +4563.1 (``cfg_o_data[6]``)
+     - +48.9
+     - 219.4 / 0.3, 2 top cells
+   * - core reset, top to S0, S1, S2, S3
+     - +432.9, +433.8, +417.8, +354.9
+     - +39.8, +35.4, +35.4, +49.9
+     - S3: 85.7 / 17.2, 1 top cell
+   * - core reset, top to hub
+     - +481.8
+     - +87.7
+     - 29.5 / 1.0, 1 top cell
    * - parser's PHV into the hub
-     - +10.2 ps (``in_phv_data[336]``, the worst crossing of the assembly)
-     - not recorded
-     - not recorded
+     - +125.1 (``in_data[442]``)
+     - +12.9
+     - 36.1 / 2.2, 1 top cell
+   * - credit, hub to ``in_credit``
+     - +70.7
+     - +197.8
+     - 177.4 / 39.8, 6 top cells
 
-Every setup path of the assembly has at least +5.8 ps at SS in ``func``
-(flat_timing_05, whose worst path lies inside the hub). ``make port-slack``
-writes the worst setup and hold bit of every partition port group, with the
-time and the wire delay of the worst bit's crossing and the top cells on it,
-from the same flat timing session (the document "Port budgets", "Slack of
-every group").
-It has not yet been run on a build, so the columns above stay as they are
-until it is.
+The forward hops between neighbouring stages and the ring between S2, S1
+and S0 cross their channel in 1 to 3 ps, because facing pins line up. The
+long crossings are the entry link around the notch, the corridor hop from
+S2 to S3, the ring from S3 to S2 and the credit path, and each of them has
+at least 70 ps of setup slack.
 
 Latency
 -------
@@ -292,8 +312,9 @@ hop   into                                    bus or block        edge
 The stale return counts from S3's output register and takes 4 cycles,
 against a bound of 11. Both sums equal the bench's figures,
 ``FIGURE ring_write_cycles 5`` and ``FIGURE stale_return_cycles 4``, which
-the sign-off runs of the last build report as ``bench_ring_write_cycles=5``
-and ``bench_stale_return_cycles=4`` (signoff_stage_06, signoff_hub_07).
+the sign-off runs of the release build report as ``bench_ring_write_cycles=5``
+and ``bench_stale_return_cycles=4`` (signoff_stage_09, signoff_hub_11,
+signoff_top_09).
 
 The same hops give the PHV's 30 cycles through the segment. A PHV taken by
 the hub's input register at edge t is in the link register at t + 3, the

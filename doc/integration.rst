@@ -9,17 +9,17 @@ those of the interface specification ("Top ports"). This document gives what
 the chip needs around the macro: geometry, timing at the boundary, clocks,
 supply, resets, configuration, scan, and what is estimated or still open.
 
-The figures come from one build from an empty build folder: the partitions
-of partition_route_06 with their sign-off runs signoff_stage_07 and
-signoff_hub_08, the top of top_route_09 with signoff_top_07, and the
-assembly's flat timing and own checks in flat_timing_06 and own_checks_06.
-Where a figure comes from an earlier run, the run is named with it.
+The figures come from one ``make signoff`` from a clean checkout (run
+release_signoff_01): the sign-off runs signoff_stage_09, signoff_hub_11 and
+signoff_top_09, and the assembly's flat timing and own checks in
+flat_timing_07 and own_checks_07. Where a figure comes from an earlier run,
+the run is named with it.
 
 Outline
 -------
 
 The macro is an L: a 548.64 x 274.32 um box less its lower-left quarter,
-274.32 x 137.16 um, which is left free for the parser (own_checks_06). The
+274.32 x 137.16 um, which is left free for the parser (own_checks_07). The
 corners, counter-clockwise from the notch's top-left corner, are (0,
 137.16), (274.32, 137.16), (274.32, 0), (548.64, 0), (548.64, 274.32) and
 (0, 274.32). The box is 150,503 um2, the L 112,877 um2.
@@ -100,18 +100,17 @@ the clock port. The macro's own sign-off takes the top's mean register
 arrival, and the flat timing of the assembly takes, for each port group, the
 register nearest the mean arrival of the registers that capture or launch
 it. For the parser's PHV that is one of the hub's 516 input registers
-(``u_hub/input_data[355]_reg``), and for ``rst_n`` the top's first reset
-register (flat_timing_06). The parser, the next segment and the tester must
+(``u_hub/input_data[317]_reg``), and for ``rst_n`` the top's first reset
+register (flat_timing_07). The parser, the next segment and the tester must
 therefore be clocked against the arrival at those registers, which is the
 insertion delay given under "Clocks" below. OpenSTA removes no common-path
 pessimism between the reference register and the capturing one, so the
 macro repairs hold at its boundary inputs from 0 ps (plan, "Port budgets").
 
-In flat_timing_06 the assembly misses setup by 22.1 ps at SS in ``func`` on
+In flat_timing_07 the assembly misses setup by 22.1 ps at SS in ``func`` on
 one scan input into the hub (``scan_in[146]``), where the hub's hold repair
-at that input added 405 ps of hold buffers, and hold by 1.6 ps at FF on three
-scan connections inside the hub. Every other path meets setup and hold in
-both modes, and the worst hold path that crosses a partition edge has
+at that input added 405 ps of hold buffers. Every other path meets setup
+and hold in both modes, and the worst hold path that crosses a partition edge has
 +1.5 ps at FF (``scan_in[86]`` into S3). The partitions' own budgets, their derivation and the
 slack of each group are in the document "Port budgets", and the buses
 between them in "Bus plan as built".
@@ -128,7 +127,7 @@ clock latency and left out of hold.
 Each clock reaches every partition's clock pin through a feed of its own from
 the port, built by the top. The insertion delay from the clock port to the
 mean arrival at each level's registers, at the slow and fast corners
-(own_checks_06, on the same databases as flat_timing_06):
+(own_checks_07, on the same databases as flat_timing_07):
 
 =========  ======  =============================  =============================
 clock      level   SS: feed + own tree = mean     FF: feed + own tree = mean
@@ -149,7 +148,7 @@ cfg_clk    top     465.4 ps (mean only)           not printed
 The mean arrivals of the levels, the top's own included, spread 69.8 ps at
 SS and 47.6 ps at FF on ``clk``, and 24.4 and 22.6 ps on ``cfg_clk``. Each
 boundary between two levels keeps its offset within its own hold budget
-less 5 ps, and all 52 boundaries pass (own_checks_06). Inside a partition
+less 5 ps, and all 52 boundaries pass (own_checks_07). Inside a partition
 the port registers stay within 30 ps of the partition's mean arrival (plan,
 "Clocking"). No run has reported the
 insertion delay at the typical corner, nor the earliest and latest register
@@ -178,7 +177,7 @@ M1, M2      rails of the rows
 The partitions draw nothing above M6, and the top uses M7 for signals only
 in its channels. The specification allows a static drop of 3% per rail,
 shared as 2.0% for the top's grid and 1.0% for each partition's own grid.
-At the typical corner (0.70 V), on the workload's power, own_checks_06
+At the typical corner (0.70 V), on the workload's power, own_checks_07
 summed the levels:
 
 =============  ======================  ======================
@@ -196,8 +195,8 @@ VDD at S2 and S3 and 2.14% of VSS at S1. The stage's own worst node is the clock
 buffer of an SRAM.
 
 The sign-off power check runs the bench's workload on each level's final
-netlist: 39.4 mW a stage (signoff_stage_07), 23.7 mW for the hub
-(signoff_hub_08) and 3.6 mW for the top's own logic (signoff_top_06), so
+netlist: 39.4 mW a stage (signoff_stage_09), 23.7 mW for the hub
+(signoff_hub_11) and 3.6 mW for the top's own logic (signoff_top_09), so
 185.1 mW for the whole macro.
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
@@ -270,7 +269,7 @@ top         4         156 (95 flops)     226 flops
 ==========  ========  =================  ==================
 
 The lengths are those of the chain table that ``make views`` traces from the
-routed netlists. The scan shift simulation of own_checks_06 shifted 41,551 flops through
+routed netlists. The scan shift simulation of own_checks_07 shifted 41,551 flops through
 every chain of the routed macro. Between a scan port and its partition
 there are only the top's port buffers. Shift runs at 100 MHz on both clocks
 with the tester given 4000 ps on each side. The constraints have no capture
@@ -299,7 +298,7 @@ DRC and LVS
 The kit's DRC deck runs on a sample of windows (36 of 143 in the stage, 39 of
 195 in the hub, 308 of 1,540 in the top), and markers of the rules that
 stock blocks break too are not judged. Every level passes DRC on that basis
-(signoff_stage_07, signoff_hub_08, signoff_top_06). The kit has no LVS deck.
+(signoff_stage_09, signoff_hub_11, signoff_top_09). The kit has no LVS deck.
 Sign-off's LVS traces the GDS's metal and vias to the cells' pins and
 extracts no device, and every level passes that trace. The kit has no
 antenna rules, so no antenna check was made.
@@ -323,13 +322,12 @@ Open at this build (the project overview, "Open items", and sign-off's
 pending list):
 
 * No level is signed off.
-* Slew over 320 ps on 42 pins of the stage (worst 351 ps, signoff_stage_07)
-  and 97 of the hub (worst 659 ps, signoff_hub_08).
+* Slew over 320 ps on 42 pins of the stage (worst 351 ps, signoff_stage_09)
+  and 97 of the hub (worst 659 ps, signoff_hub_11).
 * Clock slew of 63.2 ps at the typical corner on 4 pins of one gated leaf in
-  the stage, against 60 ps (signoff_stage_07).
-* Hold misses by 1.6 ps at FF on three scan connections in the hub
-  (signoff_hub_08), and flat setup misses by 22.1 ps on one scan input into
-  the hub in ``func`` (flat_timing_06).
+  the stage, against 60 ps (signoff_stage_09).
+* Flat setup misses by 22.1 ps on one scan input into the hub in ``func``
+  (flat_timing_07).
 * The corner channel (16.0 um) and the right corridor (19.0 um) are over the
   12 um of a plain channel, and the box is 150,503 um2 against the outline
   goal of 143,000 um2.

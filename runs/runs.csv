@@ -110,3 +110,13 @@ top_route_10,2026-12-23,2a5737e,mau_top,final (extracted),-0.0285,-0.0285,0.0172
 partition_route_08,2026-12-23,79f88cb,partitions,routed hold ECO (no margin) and final,0.004,0.000,0.000,,0,,,"stage keeps its routed database (final.odb byte-identical to partition_route_07); hub 3 hold cells on the QN to SI scan connections, detailed route to 0 violations; sign-off hub hold passes (signoff_hub_10)"
 signoff_hub_10,2026-12-23,79f88cb,mau_hub,signoff (both modes),0.0051,0.000,0.00003,,0,17140,37968,"SIGNOFF OPEN: 26 pass, slack and clocks among them; open: electrical (97 slew pins at SS); power 23.7 mW"
 top_route_11,2026-12-23,79f88cb,mau_top,final (extracted),-0.0001,-0.0001,0.0120,0,0,,,"partitions of partition_route_08; the top's own final timing reads -0.1 ps at SS on scan_in[146] into u_hub (the flat miss of flat_timing_06); its sign-off run signoff_top_08 passes slack there (setup +3.2 ps, hold +12.1 ps)"
+signoff_top_08,2026-12-23,79f88cb,mau_top,signoff (both modes; stopped),0.0032,0.000,0.0121,,,,1752,"top of top_route_11 with --record; slack and electrical had passed when the session ended and stopped the run before DRC, so it has no verdict and recorded nothing; the same database was signed off in signoff_top_09"
+release_signoff_01,2026-12-23,b7a9393,assembly,make signoff from a clean checkout (GDS of every level and sign-off),-0.0221,-0.0221,0.0000,,0,150503,168148,"SIGNOFF_JOBS=7 make -j2 signoff, 15:32 to 19:45 on 15 cores; every database byte-identical to partition_route_08 and top_route_11; NOT SIGNED OFF: stage and hub OPEN on slew (stage also clock slew), top OPEN on levels, goals, faults; own checks fail on channels and flat timing; WNS is the flat figure"
+signoff_stage_09,2026-12-23,b7a9393,mau_stage,signoff (both modes),0.0050,0.000,0.0024,,0,12489,32107,"release_signoff_01; SIGNOFF OPEN: 27 pass; open: clocks (63.2 ps TT), electrical (42 slew pins, worst 351 ps); mutants 29/30 19/20; power 39.4 mW"
+signoff_hub_11,2026-12-23,b7a9393,mau_hub,signoff (both modes),0.0051,0.000,0.00003,,0,17140,37968,"release_signoff_01; SIGNOFF OPEN: 27 pass; open: electrical (97 slew pins, worst 659 ps); mutants 27/30 20/20; power 23.7 mW"
+signoff_top_09,2026-12-23,b7a9393,mau_top,signoff (both modes),0.0032,0.000,0.0121,,0,150503,1752,"release_signoff_01; SIGNOFF OPEN: 28 pass, slack, electrical and clocks among them; open: levels (partitions OPEN), goals (die area 150,503), faults (channel fault not judged); mutants 28/30 18/20; power 185.1 mW over the levels"
+release_stage_02,2026-12-23,b7a9393,mau_stage,signoff --release,0.0050,0.000,0.0024,,0,12489,32107,"release_signoff_01 build; SIGNOFF FAIL under the release bars: 27 pass; clocks and electrical fail"
+release_hub_02,2026-12-23,b7a9393,mau_hub,signoff --release,0.0051,0.000,0.00003,,0,17140,37968,"release_signoff_01 build; SIGNOFF FAIL under the release bars: 27 pass; electrical fails"
+release_top_02,2026-12-23,b7a9393,mau_top,signoff --release,0.0032,0.000,0.0121,,0,150503,1752,"release_signoff_01 build; SIGNOFF FAIL under the release bars: 28 pass; levels, goals (die area), faults (channels) fail"
+flat_timing_07,2026-12-23,b7a9393,assembly,flat timing (extracted),-0.0221,,0.0000,,,,,"release_signoff_01; func SS setup -22.1 ps scan_in[146] into the hub queue head, as flat_timing_06; hold passes in both modes (+0.0 ps at FF inside the hub, +1.5 ps at the worst level boundary); the same figures on the working build"
+own_checks_07,2026-12-23,b7a9393,assembly,own checks,,,,,,,,"release_signoff_01; floorplans, four-state, scan shift (157 chains, 41,551 flops), SLVT 5.01%, IR summed VDD 2.67% VSS 2.14%, clock boundaries 52 of 52 pass; channels (16.0 and 19.0 um) and flat timing fail"
