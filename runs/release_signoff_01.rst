@@ -100,6 +100,7 @@ What was not run
 ----------------
 
 ``make model`` (outside CI and outside ``make signoff``) and ``make ci`` were
-not run on this build. ``make port-slack`` is not part of ``make signoff``;
-its table (``runs/port_slack_07.txt``) was made from the flat timing of the
-working build, whose inputs are byte-identical to this run's.
+not run on this build. ``make port-slack`` is not part of ``make signoff``,
+so it was run by hand in the same checkout afterwards
+(``runs/port_slack_07.txt``). It passed and gave the same table as on the
+working build.

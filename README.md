@@ -15,7 +15,7 @@ times), `mau_hub` and `mau_top`.
 commit b7a9393 (run release_signoff_01) built every level from an empty
 build folder to GDS, wrote the hand-off views, ran `signoff run` on every
 level in both modes (`func`, `shift`) and ran the project's own checks. It
-took 4 h 15 min on 15 cores. Every database it built is byte-identical to
+took 4 h 13 min on 15 cores. Every database it built is byte-identical to
 the one of the working build before it (partition_route_08, top_route_11),
 so the flow repeats exactly at its pinned thread counts.
 
