@@ -10,7 +10,9 @@ on the 15-core machine. This is the first time the whole chain ran as one
 command: synthesis, floorplan, placement, clock tree, global and detailed
 route, the swap ECO and the routed hold ECO of both partitions, their GDS
 and abstracts, the top to GDS, ``make views``, ``signoff run`` on every
-level, and the own checks. The release runs (``--release``) were started by
+level, and the own checks. ``make views`` wrote 88 files and their manifest
+to ``build/handoff``, and the manifest found ``doc/pin_orders.rst`` equal to
+this build's pin orders. The release runs (``--release``) were started by
 hand on the same build, each with its own ``--out``, once the partitions'
 ordinary runs had ended.
 
@@ -99,8 +101,10 @@ must while any level or own check fails.
 What was not run
 ----------------
 
-``make model`` (outside CI and outside ``make signoff``) and ``make ci`` were
-not run on this build. ``make port-slack`` is not part of ``make signoff``,
+``make model`` (outside CI and outside ``make signoff``) was not run on
+this build. CI (``.ci/run`` with an empty ``HOME``, in a fresh clone of
+commit 50f7827, whose changes after b7a9393 are records and documents)
+passed in 11 minutes. ``make port-slack`` is not part of ``make signoff``,
 so it was run by hand in the same checkout afterwards
 (``runs/port_slack_07.txt``). It passed and gave the same table as on the
 working build.
