@@ -1,4 +1,4 @@
-# Routed ECO: buffers for slew and hold on extracted parasitics, legalized and routed incrementally
+# Routed ECO: drivers for slew and buffers for hold on extracted parasitics, routed incrementally
 set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
 set role $::env(ROLE)
@@ -9,12 +9,11 @@ set_thread_count $::env(THREADS)
 file mkdir $out_dir/reports
 set spef_file $out_dir/reports/eco_route_before.spef
 
-# The swap ECO keeps every wire, so it cannot mend a hold miss on a scan connection with no cell
-# between its flops (hub, -1.6 ps at FF in signoff_hub_08, behind a split clock leaf). This step
-# adds hold cells where the extracted parasitics show such misses, legalizes them with every other
-# cell locked, and routes the design again from its guides. Slew is not repaired here: a trial that
-# ran repair_design in this step (eco_route_01) mended most slew pins of the hub, but the new
-# buffers left long wires behind weak gates and setup at SS fell from +4 to -235 ps.
+# The swap ECO keeps every wire, so it cannot mend a slew miss on a long wire or a hold miss on a
+# scan connection with no cell between its flops (hub, -1.6 ps at FF in signoff_hub_08, behind a
+# split clock leaf). This step resizes or copies the drivers of slew misses and adds hold cells
+# where the extracted parasitics show misses, legalizes them with every other cell locked, and
+# routes the design again from its guides.
 
 # Net names as in the final step, so that the extracted file annotates every net
 proc rename_instance_nets {} {
@@ -81,6 +80,249 @@ set_routing_layers -signal $signal_layers(partition) -clock $clock_layers(partit
 remove_fillers
 global_route -start_incremental
 
+# Slew on the routed wires
+# The route's repair saw estimated wires, and once extracted a few nets still miss the limits behind
+# their own driver: small buffers on long two-pin wires, a BUFx10 with 107 loads spread over the
+# stage (41 of its 42 slew pins), and one clock leaf whose far flops read 63 ps at TT. A routed ECO
+# that ran repair_design here put repeaters part way along such wires, left weak gates driving the
+# first stretch, and lost 239 ps of setup (partition_eco_03). Here only the failing net's driver
+# changes. It takes a stronger size of the same cell, judged on the routed wire, and where no size
+# meets the limit, a copy of it takes the half of the loads on the far side of their spread.
+set slew_target 290.0
+set clock_slew_target 56.0
+set check_scenes [list [sta::find_scene $slow_corner] [sta::find_scene $fast_corner]]
+set rerouted_nets {}
+
+# The fast corner counts too: the stage's far loads of the BUFx10 read 366 ps there and 351 at SS.
+proc worst_load_slew {net} {
+  global check_scenes
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [$vertex slew_scenes_string $edge $check_scenes max 0 3])}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Stronger sizes of the same cell and flavour, weakest first
+proc stronger_sizes {master_name} {
+  global dont_use_cells
+  if {![regexp {^(.+)x([0-9]+)f?(_ASAP7_75t_[A-Z]+)$} $master_name -> stem own suffix]} {
+    return {}
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {^(.+)x([0-9]+)f?(_ASAP7_75t_[A-Z]+)$} $name -> other_stem drive other_suffix]} {
+        continue
+      }
+      if {$other_stem ne $stem || $other_suffix ne $suffix || $drive <= $own} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        lappend sizes [list $drive $name]
+      }
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $sizes] {lindex $item 1}]
+}
+
+# A copy of the driver, fed from the driver's input net, takes the loads on the far side of their
+# spread, and stands at their centre.
+proc split_loads {net copy_name} {
+  global block rerouted_nets
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  lassign [$inst getLocation] driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set middle [lindex $sorted $half $axis]
+  set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set moved [expr {$driver_position < $middle ? $high : $low}]
+
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input $iterm
+    }
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+  set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+  $copy_net setSigType [$net getSigType]
+  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  set x 0.0
+  set y 0.0
+  foreach load $moved {
+    lassign $load iterm load_x load_y
+    $iterm disconnect
+    $iterm connect $copy_net
+    set x [expr {$x + double($load_x) / [llength $moved]}]
+    set y [expr {$y + double($load_y) / [llength $moved]}]
+  }
+  $copy setLocation [expr {int($x)}] [expr {int($y)}]
+  $copy setPlacementStatus PLACED
+  lappend rerouted_nets $net
+  return [list [llength $moved] [llength $loads]]
+}
+
+# A long wire with few loads gets a repeater half way from its driver to its loads, and a small
+# driving buffer takes the size of the repeater.
+proc repeat_net {net repeater_name} {
+  global block rerouted_nets
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads $iterm
+    }
+  }
+  regexp {(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> suffix
+  set master [[ord::get_db] findMaster BUFx4f$suffix]
+  if {[string match BUFx2_* [[$inst getMaster] getName]] || [string match BUFx3_* [[$inst getMaster] getName]]} {
+    replace_cell [$inst getName] [$master getName]
+  }
+  set repeater [odb::dbInst_create $block $master $repeater_name]
+  set repeated_net [odb::dbNet_create $block "${repeater_name}_net"]
+  $repeated_net setSigType [$net getSigType]
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr {$x + double($load_x) / [llength $loads]}]
+    set y [expr {$y + double($load_y) / [llength $loads]}]
+    $iterm disconnect
+    $iterm connect $repeated_net
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $repeated_net
+  $repeater setLocation [expr {int(($driver_x + $x) / 2)}] [expr {int(($driver_y + $y) / 2)}]
+  $repeater setPlacementStatus PLACED
+  lappend rerouted_nets $net
+  return [format "%.1f" [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / [$block getDbUnitsPerMicron]}]]
+}
+
+set sized 0
+set copies 0
+set repeaters 0
+set left 0
+set failing {}
+foreach corner [list $slow_corner $fast_corner] {
+  tee -variable slew_report -quiet [list report_check_types -max_slew -scenes $corner -violators]
+  foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin ne ""} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+          dict set failing [$net getName] $net
+        }
+      }
+    }
+  }
+}
+dict for {name net} $failing {
+  set inst [[$net getFirstOutput] getInst]
+  set before_slew [worst_load_slew $net]
+  set original [[$inst getMaster] getName]
+  set chosen ""
+  foreach size [stronger_sizes $original] {
+    replace_cell [$inst getName] $size
+    if {[worst_load_slew $net] <= $slew_target} {
+      set chosen $size
+      break
+    }
+  }
+  if {$chosen ne ""} {
+    incr sized
+    puts [format "eco_route: %s drives %s at %.0f ps, now %s at %.0f ps" [$inst getName] $name $before_slew \
+      $chosen [worst_load_slew $net]]
+    continue
+  }
+  replace_cell [$inst getName] $original
+
+  # Copies and repeaters serve buffers and inverters only.
+  if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|INV)} $original]} {
+    incr left
+    puts [format "eco_route: %s drives %s at %.0f ps, and no size mends it" [$inst getName] $name $before_slew]
+    continue
+  }
+  if {[llength [$net getITerms]] < 5} {
+    set distance [repeat_net $net "slew_repeater_$repeaters"]
+    incr repeaters
+    puts [format "eco_route: %s drives %s at %.0f ps, repeated half way along its %s um" [$inst getName] $name \
+      $before_slew $distance]
+    continue
+  }
+  lassign [split_loads $net "slew_split_$copies"] moved loads
+  incr copies
+  puts [format "eco_route: %s drives %s at %.0f ps, %d of its %d loads moved to a copy" [$inst getName] $name \
+    $before_slew $moved $loads]
+}
+
+# Clock leaves
+# Sign-off holds flop clock pins to 60 ps at TT, and this session keeps to the slow and fast
+# corners. A leaf whose slew is mostly its routed wire's reads nearly the same at both: the stage's
+# worst, a gated leaf of 16 flops over 20 x 16.5 um with 39 um of its wire on M3, read 63.2 ps at TT
+# and 64.5 ps at SS, and the next one 47.0 and 49.7 ps. A leaf over 56 ps at SS or FF is split like
+# a signal net, which leaves 4 ps for the difference between this extraction and sign-off's.
+set leaf_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks < 4} {
+    continue
+  }
+  set before_slew [worst_load_slew $net]
+  if {$before_slew <= $clock_slew_target} {
+    continue
+  }
+  set driver_name [[[$net getFirstOutput] getInst] getName]
+  lassign [split_loads $net "clock_slew_split_$leaf_copies"] moved loads
+  incr leaf_copies
+  puts [format "eco_route: clock leaf %s of %s at %.1f ps, %d of its %d sinks moved to a copy" [$net getName] \
+    $driver_name $before_slew $moved $loads]
+}
+puts "eco_route: $sized drivers resized, $copies signal and $leaf_copies clock drivers copied, $repeaters repeaters, $left nets left for slew"
+
 # Hold
 # This extraction's timing read within 0.5 ps of sign-off's, so the repair keeps no margin. With a
 # margin of 3 ps it added 30 hold cells in the hub instead of 3, one of them (118.6 ps at SS) right
@@ -93,10 +335,10 @@ if {[sta::worst_slack_cmd min] < 0} {
   set_dont_use $dont_use_cells
 }
 
-# Without a new cell the routed database stands as it is.
+# Without a new or resized cell the routed database stands as it is.
 set added 0
 foreach inst [$block getInsts] {
-  if {![info exists before([$inst getName])]} {
+  if {![info exists before([$inst getName])] || [$inst getMaster] ne [lindex $before([$inst getName]) 0]} {
     incr added
   }
 }
@@ -109,7 +351,7 @@ if {$added == 0} {
   puts $channel "eco_route_nets 0"
   puts $channel "eco_route_violations 0"
   close $channel
-  puts "eco_route: no hold cell needed, the routed database is kept"
+  puts "eco_route: no cell needed, the routed database is kept"
   write_db $out_dir/9_eco_route.odb
   exit
 }
@@ -135,8 +377,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net that touches a new, resized or moved cell are taken up, so that the router
-# connects them again.
+# Wires of every net that touches a new, resized or moved cell, or that gave loads to a copy, are
+# taken up, so that the router connects them again.
 set dirty {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -150,6 +392,9 @@ foreach inst [$block getInsts] {
       dict set dirty [$net getName] $net
     }
   }
+}
+foreach net $rerouted_nets {
+  dict set dirty [$net getName] $net
 }
 set destroyed 0
 dict for {name net} $dirty {
