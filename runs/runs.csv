@@ -120,3 +120,10 @@ release_hub_02,2026-12-23,b7a9393,mau_hub,signoff --release,0.0051,0.000,0.00003
 release_top_02,2026-12-23,b7a9393,mau_top,signoff --release,0.0032,0.000,0.0121,,0,150503,1752,"release_signoff_01 build; SIGNOFF FAIL under the release bars: 28 pass; levels, goals (die area), faults (channels) fail"
 flat_timing_07,2026-12-23,b7a9393,assembly,flat timing (extracted),-0.0221,,0.0000,,,,,"release_signoff_01; func SS setup -22.1 ps scan_in[146] into the hub queue head, as flat_timing_06; hold passes in both modes (+0.0 ps at FF inside the hub, +1.5 ps at the worst level boundary); the same figures on the working build"
 own_checks_07,2026-12-23,b7a9393,assembly,own checks,,,,,,,,"release_signoff_01; floorplans, four-state, scan shift (157 chains, 41,551 flops), SLVT 5.01%, IR summed VDD 2.67% VSS 2.14%, clock boundaries 52 of 52 pass; channels (16.0 and 19.0 um) and flat timing fail"
+partition_eco_04,2026-12-23,83086c8,mau_stage,routed ECO (slew by driver),0.0051,0.000,0.0024,,0,12489,32107,"one BUFx10 copied (54 of 107 loads), one BUFx2 to BUFx4, one clock leaf split (8 of 16 flops), 2 hold cells; 0 slew pins at the final step; scratch trial gave a byte-identical database"
+partition_eco_04,2026-12-23,83086c8,mau_hub,routed ECO (slew by driver),0.0040,0.000,0.0000,,0,17140,37968,"four BUFx4f repeaters on 54 to 96 um wires, two copies (67 of 135 and 4 of 8 loads), two resizes, 3 hold cells; 0 slew pins at SS and FF at the final step (97 and 115 before)"
+release_stage_03,2026-12-23,83086c8,mau_stage,signoff --release,0.0051,0.000,0.0024,,0,12489,32107,"release_signoff_02 build; SIGNOFF PASS: 29 pass; clock slew 47.0 ps; mutants 29/30 19/20; power 39.4 mW; IR 0.96%"
+release_hub_03,2026-12-23,83086c8,mau_hub,signoff --release,0.0057,0.000,0.00005,,0,17140,37968,"release_signoff_02 build; SIGNOFF FAIL only on the pending row mau_hub:electrical, under which nothing failed any more; row removed (0fbd62f)"
+release_hub_04,2026-12-23,0fbd62f,mau_hub,signoff --release,0.0057,0.000,0.00005,,0,17140,37968,"release_signoff_02 build; SIGNOFF PASS: 28 pass; clock slew 45.5 ps; mutants 27/30 20/20; power 23.7 mW; IR 0.52%"
+signoff_stage_10,2026-12-24,0fbd62f,mau_stage,signoff (both modes),0.0051,0.000,0.0024,,0,12489,32107,"release_signoff_02; SIGNOFF PASS: 29 pass; same figures as release_stage_03"
+signoff_hub_12,2026-12-24,0fbd62f,mau_hub,signoff (both modes),0.0057,0.000,0.00005,,0,17140,37968,"release_signoff_02; SIGNOFF PASS: 28 pass; same figures as release_hub_04"
