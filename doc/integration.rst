@@ -9,11 +9,13 @@ those of the interface specification ("Top ports"). This document gives what
 the chip needs around the macro: geometry, timing at the boundary, clocks,
 supply, resets, configuration, scan, and what is estimated or still open.
 
-The figures come from one ``make signoff`` from a clean checkout (run
-release_signoff_01): the sign-off runs signoff_stage_09, signoff_hub_11 and
-signoff_top_09, and the assembly's flat timing and own checks in
-flat_timing_07 and own_checks_07. Where a figure comes from an earlier run,
-the run is named with it.
+The release build is run release_signoff_02 (sign-off runs
+signoff_stage_10, signoff_hub_12 and signoff_top_11, flat timing and own
+checks in flat_timing_08 and own_checks_08). It differs from the build
+before it, release_signoff_01, only in the partitions' routed ECO, which
+repaired their slew on a few nets. Most figures below were read on
+release_signoff_01 (signoff_stage_09, signoff_hub_11, signoff_top_09,
+flat_timing_07, own_checks_07), and each names its run.
 
 Outline
 -------
@@ -109,7 +111,8 @@ macro repairs hold at its boundary inputs from 0 ps (plan, "Port budgets").
 
 In flat_timing_07 the assembly misses setup by 22.1 ps at SS in ``func`` on
 one scan input into the hub (``scan_in[146]``), where the hub's hold repair
-at that input added 405 ps of hold buffers. Every other path meets setup
+at that input added 405 ps of hold buffers. The release build's
+flat_timing_08 misses the same path by 12.9 ps. Every other path meets setup
 and hold in both modes, and the worst hold path that crosses a partition edge has
 +1.5 ps at FF (``scan_in[86]`` into S3). The partitions' own budgets, their derivation and the
 slack of each group are in the document "Port budgets", and the buses
@@ -321,13 +324,11 @@ Limits of the design (plan, "Known limits"):
 Open at this build (the project overview, "Open items", and sign-off's
 pending list):
 
-* No level is signed off.
-* Slew over 320 ps on 42 pins of the stage (worst 351 ps, signoff_stage_09)
-  and 97 of the hub (worst 659 ps, signoff_hub_11).
-* Clock slew of 63.2 ps at the typical corner on 4 pins of one gated leaf in
-  the stage, against 60 ps (signoff_stage_09).
-* Flat setup misses by 22.1 ps on one scan input into the hub in ``func``
-  (flat_timing_07).
+* The segment is not signed off. ``mau_stage`` and ``mau_hub`` give SIGNOFF
+  PASS (signoff_stage_10, signoff_hub_12), and the top is open on the items
+  below.
+* Flat setup misses by 12.9 ps on one scan input into the hub in ``func``
+  (flat_timing_08).
 * The corner channel (16.0 um) and the right corridor (19.0 um) are over the
   12 um of a plain channel, and the box is 150,503 um2 against the outline
   goal of 143,000 um2.

@@ -127,3 +127,6 @@ release_hub_03,2026-12-23,83086c8,mau_hub,signoff --release,0.0057,0.000,0.00005
 release_hub_04,2026-12-23,0fbd62f,mau_hub,signoff --release,0.0057,0.000,0.00005,,0,17140,37968,"release_signoff_02 build; SIGNOFF PASS: 28 pass; clock slew 45.5 ps; mutants 27/30 20/20; power 23.7 mW; IR 0.52%"
 signoff_stage_10,2026-12-24,0fbd62f,mau_stage,signoff (both modes),0.0051,0.000,0.0024,,0,12489,32107,"release_signoff_02; SIGNOFF PASS: 29 pass; same figures as release_stage_03"
 signoff_hub_12,2026-12-24,0fbd62f,mau_hub,signoff (both modes),0.0057,0.000,0.00005,,0,17140,37968,"release_signoff_02; SIGNOFF PASS: 28 pass; same figures as release_hub_04"
+signoff_top_10,2026-12-24,0fbd62f,mau_top,signoff (both modes),0.0250,0.000,0.0143,,0,150503,1752,"release_signoff_02; SIGNOFF FAIL: 28 pass; failed: record (setup +25.0 ps against the recorded +3.2 ps); open: goals (die area 150,503), faults (channel fault not judged); levels passes"
+flat_timing_08,2026-12-24,0fbd62f,assembly,flat timing (extracted),-0.0129,,0.0001,,,,,"release_signoff_02; func SS setup -12.9 ps scan_in[146] into the hub queue head (-22.1 ps in flat_timing_07); hold passes in both modes (+0.1 ps at FF inside the hub)"
+own_checks_08,2026-12-24,0fbd62f,assembly,own checks,,,,,,,,"release_signoff_02; floorplans, four-state, scan shift (41,551 flops), SLVT 5.02%, IR summed VDD 2.67% VSS 2.14%, clock boundaries 52 of 52 pass; channels (16.0 and 19.0 um) and flat timing fail"
