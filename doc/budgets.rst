@@ -77,7 +77,10 @@ setup slack at SS and worst hold slack at FF in ``func``, over every
 instance of the partition (named for the stage), from the flat timing of
 the release build (flat_timing_07, table ``runs/port_slack_07.txt``). Groups
 that the top ties are left out of the worst. The one negative figure, the
-hub's ``scan_in`` at -22.1 ps, is a listed miss.
+hub's ``scan_in`` at -22.1 ps, is a listed miss. The release build's own
+table (flat_timing_08, ``runs/port_slack_08.txt``) differs from this one by
+a few ps a group, and gives the hub's ``scan_in`` -12.9 ps. The table below
+was not redone from it.
 
 .. list-table::
    :header-rows: 1

@@ -50,7 +50,7 @@ The top's synthesis ran at the start of the make, beside the partitions.
 release_stage_03 ran from 22:53 to 23:09, release_hub_03 from 23:12 to
 23:28 and release_hub_04 from 23:30 to 23:43, beside the other steps.
 signoff_top_11 and release_top_03 ran side by side from 01:02 to
-TOPRUNSEND, beside the own checks.
+01:58, beside the own checks.
 
 Results
 -------
@@ -62,12 +62,12 @@ stage      signoff_stage_10   SIGNOFF PASS        none
 hub        signoff_hub_12     SIGNOFF PASS        none
 top        signoff_top_10     SIGNOFF FAIL        record (setup slack +25.0 ps against
                                                   the recorded +3.2 ps); goals, faults
-top        signoff_top_11     TOP11               TOP11OPEN
+top        signoff_top_11     SIGNOFF OPEN        goals (die area 150,503 um2), faults
 stage      release_stage_03   SIGNOFF PASS        none
 hub        release_hub_03     SIGNOFF FAIL        the stale pending row of the hub's
                                                   slew, under which nothing failed
 hub        release_hub_04     SIGNOFF PASS        none
-top        release_top_03     REL3                REL3OPEN
+top        release_top_03     SIGNOFF FAIL        goals, faults under the release bars
 =========  =================  ==================  ===================================
 
 ``make signoff`` ended with ``NOT SIGNED OFF`` and exit status 1. The top's

@@ -130,3 +130,6 @@ signoff_hub_12,2026-12-24,0fbd62f,mau_hub,signoff (both modes),0.0057,0.000,0.00
 signoff_top_10,2026-12-24,0fbd62f,mau_top,signoff (both modes),0.0250,0.000,0.0143,,0,150503,1752,"release_signoff_02; SIGNOFF FAIL: 28 pass; failed: record (setup +25.0 ps against the recorded +3.2 ps); open: goals (die area 150,503), faults (channel fault not judged); levels passes"
 flat_timing_08,2026-12-24,0fbd62f,assembly,flat timing (extracted),-0.0129,,0.0001,,,,,"release_signoff_02; func SS setup -12.9 ps scan_in[146] into the hub queue head (-22.1 ps in flat_timing_07); hold passes in both modes (+0.1 ps at FF inside the hub)"
 own_checks_08,2026-12-24,0fbd62f,assembly,own checks,,,,,,,,"release_signoff_02; floorplans, four-state, scan shift (41,551 flops), SLVT 5.02%, IR summed VDD 2.67% VSS 2.14%, clock boundaries 52 of 52 pass; channels (16.0 and 19.0 um) and flat timing fail"
+signoff_top_11,2026-12-24,560d4f6,mau_top,signoff (both modes),0.0250,0.000,0.0143,,0,150503,1752,"release_signoff_02 build, after runs/signoff.csv took this build's figures; SIGNOFF OPEN: 29 pass, levels among them; open: goals (die area 150,503), faults (channel fault not judged); clock slew 54.2 ps; mutants 28/30 18/20; IR 1.71%"
+release_top_03,2026-12-24,560d4f6,mau_top,signoff --release,0.0250,0.000,0.0143,,0,150503,1752,"release_signoff_02 build; SIGNOFF FAIL under the release bars: 29 pass; goals (die area) and faults (channels) fail; a first release run with the old record was stopped"
+port_slack_08,2026-12-24,560d4f6,assembly,flat port slack,-0.0129,,,,,,,"release_signoff_02; make port-slack after make signoff; groups within a few ps of port_slack_07, hub scan_in -12.9 ps"
