@@ -42,14 +42,19 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list [list BUFx12$cell_su
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -balance_levels
 repair_clock_nets
 
-# Wide leaves
+# Wide leaves and branches
 # The clusters keep to 16 flops but not always to their 30 um: a gated branch's flops lie wherever
 # their data logic is placed, and the hub's queue rows and input-buffer entries gave leaves up to
 # 75 um across. One such leaf, 21 x 43 um, read 64.5 ps of clock slew at TT once routed
 # (signoff_hub_07), while every stage leaf, none over 46 um, stayed under 39 ps. A leaf whose sinks
 # span more than 45 um (width plus height) is split in two across its longer side, and the new
 # half gets a buffer of the same kind from the same parent net, at its sinks' centre.
-set split_limit [expr {45 * $units}]
+# A branch above the leaves is split the same way when its leaf buffers span more than 100 um. The
+# hub's queue head branch, one BUFx12 to ten leaf buffers over 134 um, was estimated at 73 ps of
+# slew here but read 249 ps at TT once routed, which made its 70 flops 85 ps late at FF and cost
+# three hold buffers on a scan input (release_signoff_02). Branches of 80 to 100 um read 60 to 87 ps.
+set split_limit(leaf) [expr {45 * $units}]
+set split_limit(branch) [expr {100 * $units}]
 set split_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -59,22 +64,34 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set sinks {}
+  set flops {}
+  set buffers {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {$iterm ne $driver && [$master isSequential] && ![string match ICG* [$master getName]]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $iterm $x $y]
+    if {$iterm eq $driver || ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend flops [list $iterm $x $y]
+    } elseif {[string match BUF* [$master getName]]} {
+      lappend buffers [list $iterm $x $y]
     }
   }
-  if {[llength $sinks] < 2} {
+  if {[llength $flops] >= 2} {
+    set kind leaf
+    set sinks $flops
+  } elseif {[llength $buffers] >= 4} {
+    set kind branch
+    set sinks $buffers
+  } else {
     continue
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $split_limit} {
+  if {$width + $height <= $split_limit($kind)} {
     continue
   }
   set axis [expr {$width >= $height ? 1 : 2}]
@@ -103,11 +120,11 @@ foreach net [$block getNets] {
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "clock tree: %s split, %d of its %d sinks over %.1f x %.1f um moved to %s" [$net getName] \
+  puts [format "clock tree: %s %s split, %d of its %d sinks over %.1f x %.1f um moved to %s" $kind [$net getName] \
     [llength $moved] [llength $sinks] [expr {double($width) / $units}] [expr {double($height) / $units}] [$half getName]]
   incr split_leaves
 }
-puts "clock tree: $split_leaves wide leaves split"
+puts "clock tree: $split_leaves wide leaves and branches split"
 detailed_placement
 
 # SRAM clock pins on the leaves

@@ -191,6 +191,23 @@ proc split_loads {net copy_name} {
   $copy setLocation [expr {int($x)}] [expr {int($y)}]
   $copy setPlacementStatus PLACED
   lappend rerouted_nets $net
+
+  # The copy's input wire runs from its input net to the far loads. The hub's copy stood 48.6 um from
+  # an SDFHx1 whose output load went from 5.4 to 17.2 fF, and the path through that flop missed
+  # setup by 61.9 ps after routing; the stage's copy, 16 um from a NAND2x1, cost nothing. A driver
+  # that stands farther than 30 um from the copy takes the strongest size of its own cell.
+  set feeder [[$input getNet] getFirstOutput]
+  if {$feeder ne "NULL"} {
+    set feeder_inst [$feeder getInst]
+    lassign [$feeder_inst getLocation] feeder_x feeder_y
+    set distance [expr {double(abs(int($x) - $feeder_x) + abs(int($y) - $feeder_y)) / [$block getDbUnitsPerMicron]}]
+    set sizes [stronger_sizes [[$feeder_inst getMaster] getName]]
+    if {$distance > 30 && [llength $sizes]} {
+      replace_cell [$feeder_inst getName] [lindex $sizes end]
+      puts [format "eco_route: %s feeds the copy %s from %.1f um, now %s" [$feeder_inst getName] $copy_name \
+        $distance [lindex $sizes end]]
+    }
+  }
   return [list [llength $moved] [llength $loads]]
 }
 
