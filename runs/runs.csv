@@ -133,3 +133,5 @@ own_checks_08,2026-12-24,0fbd62f,assembly,own checks,,,,,,,,"release_signoff_02;
 signoff_top_11,2026-12-24,560d4f6,mau_top,signoff (both modes),0.0250,0.000,0.0143,,0,150503,1752,"release_signoff_02 build, after runs/signoff.csv took this build's figures; SIGNOFF OPEN: 29 pass, levels among them; open: goals (die area 150,503), faults (channel fault not judged); clock slew 54.2 ps; mutants 28/30 18/20; IR 1.71%"
 release_top_03,2026-12-24,560d4f6,mau_top,signoff --release,0.0250,0.000,0.0143,,0,150503,1752,"release_signoff_02 build; SIGNOFF FAIL under the release bars: 29 pass; goals (die area) and faults (channels) fail; a first release run with the old record was stopped"
 port_slack_08,2026-12-24,560d4f6,assembly,flat port slack,-0.0129,,,,,,,"release_signoff_02; make port-slack after make signoff; groups within a few ps of port_slack_07, hub scan_in -12.9 ps"
+partition_route_07,2026-12-24,2575305,mau_hub,ECO and final (extracted),0.005,0.000,0.000,29,0,,,"hub from its clock tree on, with the queue head branch (134 um, 249 ps at TT once routed) split; global route -122.1 ps setup (tag logic) and overflow 29 (-44.5 ps, 41 before); routed ECO -153 ps to +5 ps; first final step -61.9 ps behind an SDFHx1 that fed a copy 48 um away, then the feeder took SDFHx4; head branch halves 33.1 and 37.7 ps at TT; hold cells on scan_in[34] 3 to 1"
+partition_route_07,2026-12-24,2575305,mau_stage,ECO and final (extracted),0.005,0.000,0.002,,0,,,"clock tree and routed ECO run again with the new rules: 5_cts.odb and 9_eco_route.odb byte-identical to release_signoff_02's, so nothing after them was rebuilt"

@@ -4,19 +4,19 @@ mau_hub,bench_stale_return_cycles,4
 mau_hub,bench_throughput_mpps,1000
 mau_hub,bench_workload_from_ns,9840.5
 mau_hub,bench_workload_to_ns,12511.5
-mau_hub,cell_area_um2,8768.13
+mau_hub,cell_area_um2,8750.51
 mau_hub,core_area_um2,16576.9
 mau_hub,die_area_um2,17139.5
 mau_hub,excepted_endpoints,5828
 mau_hub,exceptions,10
-mau_hub,hold_slack_ns,4.9e-05
+mau_hub,hold_slack_ns,0.000413
 mau_hub,max_delays_ns,1
 mau_hub,period_ns,1
-mau_hub,power_mw,23.7259
-mau_hub,setup_slack_ns,0.005657
+mau_hub,power_mw,23.7108
+mau_hub,setup_slack_ns,0.00508
 mau_hub,synth_cells,37968
 mau_hub,timed_endpoints,48296
-mau_hub,wire_length_um,597048
+mau_hub,wire_length_um,595092
 mau_stage,bench_ring_write_cycles,5
 mau_stage,bench_stale_return_cycles,4
 mau_stage,bench_throughput_mpps,1000
@@ -40,16 +40,16 @@ mau_top,bench_stale_return_cycles,4
 mau_top,bench_throughput_mpps,1000
 mau_top,bench_workload_from_ns,9840.5
 mau_top,bench_workload_to_ns,12511.5
-mau_top,cell_area_um2,1065.97
+mau_top,cell_area_um2,1044.51
 mau_top,core_area_um2,148730
 mau_top,die_area_um2,150503
 mau_top,excepted_endpoints,412
 mau_top,exceptions,10
-mau_top,hold_slack_ns,0.014329
+mau_top,hold_slack_ns,0.00024
 mau_top,max_delays_ns,1
 mau_top,period_ns,1
-mau_top,power_mw,185.144
-mau_top,setup_slack_ns,0.024971
+mau_top,power_mw,184.991
+mau_top,setup_slack_ns,0.072904
 mau_top,synth_cells,1752
 mau_top,timed_endpoints,12502
-mau_top,wire_length_um,334875
+mau_top,wire_length_um,334664
