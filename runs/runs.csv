@@ -135,3 +135,7 @@ release_top_03,2026-12-24,560d4f6,mau_top,signoff --release,0.0250,0.000,0.0143,
 port_slack_08,2026-12-24,560d4f6,assembly,flat port slack,-0.0129,,,,,,,"release_signoff_02; make port-slack after make signoff; groups within a few ps of port_slack_07, hub scan_in -12.9 ps"
 partition_route_07,2026-12-24,2575305,mau_hub,ECO and final (extracted),0.005,0.000,0.000,29,0,,,"hub from its clock tree on, with the queue head branch (134 um, 249 ps at TT once routed) split; global route -122.1 ps setup (tag logic) and overflow 29 (-44.5 ps, 41 before); routed ECO -153 ps to +5 ps; first final step -61.9 ps behind an SDFHx1 that fed a copy 48 um away, then the feeder took SDFHx4; head branch halves 33.1 and 37.7 ps at TT; hold cells on scan_in[34] 3 to 1"
 partition_route_07,2026-12-24,2575305,mau_stage,ECO and final (extracted),0.005,0.000,0.002,,0,,,"clock tree and routed ECO run again with the new rules: 5_cts.odb and 9_eco_route.odb byte-identical to release_signoff_02's, so nothing after them was rebuilt"
+signoff_stage_11,2026-12-24,bbf7645,mau_stage,signoff (both modes),0.0051,0.000,0.0024,,0,12489,32107,"release_signoff_03 (make signoff from an empty build folder); SIGNOFF PASS: 29 pass, record among them; clock slew 47.0 ps; mutants 29/30 19/20; power 39.4 mW; IR 0.96%"
+signoff_hub_13,2026-12-24,bbf7645,mau_hub,signoff (both modes),0.0051,0.000,0.0004,,0,17140,37968,"release_signoff_03; SIGNOFF PASS: 28 pass, record among them; clock slew 48.2 ps; mutants 27/30 20/20; power 23.7 mW; IR 0.51%"
+release_stage_04,2026-12-24,bbf7645,mau_stage,signoff --release,0.0051,0.000,0.0024,,0,12489,32107,"release_signoff_03 build; SIGNOFF PASS: 29 pass; same figures as signoff_stage_11"
+release_hub_05,2026-12-24,bbf7645,mau_hub,signoff --release,0.0051,0.000,0.0004,,0,17140,37968,"release_signoff_03 build; SIGNOFF PASS: 28 pass; same figures as signoff_hub_13"
