@@ -139,3 +139,6 @@ signoff_stage_11,2026-12-24,bbf7645,mau_stage,signoff (both modes),0.0051,0.000,
 signoff_hub_13,2026-12-24,bbf7645,mau_hub,signoff (both modes),0.0051,0.000,0.0004,,0,17140,37968,"release_signoff_03; SIGNOFF PASS: 28 pass, record among them; clock slew 48.2 ps; mutants 27/30 20/20; power 23.7 mW; IR 0.51%"
 release_stage_04,2026-12-24,bbf7645,mau_stage,signoff --release,0.0051,0.000,0.0024,,0,12489,32107,"release_signoff_03 build; SIGNOFF PASS: 29 pass; same figures as signoff_stage_11"
 release_hub_05,2026-12-24,bbf7645,mau_hub,signoff --release,0.0051,0.000,0.0004,,0,17140,37968,"release_signoff_03 build; SIGNOFF PASS: 28 pass; same figures as signoff_hub_13"
+signoff_top_12,2026-12-24,bbf7645,mau_top,signoff (both modes),0.0729,0.000,0.0002,,0,150503,1752,"release_signoff_03; SIGNOFF OPEN: 29 pass, record and levels among them; open: goals (die area 150,503), faults (channel fault not judged); clock slew 53.6 ps; mutants 28/30 18/20; IR 1.71%; power 185.0 mW"
+flat_timing_09,2026-12-24,bbf7645,assembly,flat timing (extracted),0.0058,,0.0004,,,,,"release_signoff_03; passes: func SS setup +5.8 ps (S1 action SRAM to operand register), func FF hold +0.4 ps inside the hub; shift +118.7 ps / +0.4 ps"
+own_checks_09,2026-12-24,bbf7645,assembly,own checks,,,,,,,,"release_signoff_03; floorplans, four-state, scan shift (41,551 flops), SLVT 5.07%, IR summed VDD 2.67% VSS 2.14%, flat timing, clock boundaries 52 of 52 pass (clk spread 24.9 ps SS, 29.7 ps FF); channels (16.0 and 19.0 um) fail"
