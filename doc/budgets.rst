@@ -75,12 +75,10 @@ Budget table
 Delays in ps, given as max / min. The last column gives the group's worst
 setup slack at SS and worst hold slack at FF in ``func``, over every
 instance of the partition (named for the stage), from the flat timing of
-the release build (flat_timing_07, table ``runs/port_slack_07.txt``). Groups
-that the top ties are left out of the worst. The one negative figure, the
-hub's ``scan_in`` at -22.1 ps, is a listed miss. The release build's own
-table (flat_timing_08, ``runs/port_slack_08.txt``) differs from this one by
-a few ps a group, and gives the hub's ``scan_in`` -12.9 ps. The table below
-was not redone from it.
+the release build (flat_timing_09, table ``runs/port_slack_09.txt``). Groups
+that the top ties are left out of the worst. Every group meets its timing.
+The hub's ``scan_in`` missed setup by 12.9 ps in release 1.0
+(``runs/port_slack_08.txt``) and has +66.3 ps now.
 
 .. list-table::
    :header-rows: 1
@@ -92,21 +90,21 @@ was not redone from it.
      - func
      - shift
      - derivation
-     - flat slack in func, setup at SS / hold at FF (port_slack_07)
+     - flat slack in func, setup at SS / hold at FF (port_slack_09)
    * - stage
      - in: ``phv_i_valid``, ``phv_i_side[*]``, ``phv_i_data[*]``
      - clk
      - 180 / 20
      - 180 / 20
      - R + corridor = 175, rounded up
-     - +358.4 (S3) / +21.3 (S1)
+     - +389.3 (S3) / +19.8 (S1)
    * - stage
      - out: ``phv_o_valid``, ``phv_o_side[*]``, ``phv_o_data[*]``
      - clk
      - 120 / 0
      - 120 / 0
      - corridor + receiving side = 115, rounded up
-     - +358.4 (S2) / +21.3 (S0)
+     - +389.3 (S2) / +19.8 (S0)
    * - stage
      - in: ``ring_i_word[*]``
      - clk
@@ -114,28 +112,28 @@ was not redone from it.
      - 300 / 20
      - the next stage's ring register stands at its far edge, so the word
        crosses that stage (about 300 ps with repeaters)
-     - +177.6 (S2) / +118.5 (S1)
+     - +194.1 (S2) / +129.3 (S1)
    * - stage
      - out: ``ring_o_word[*]``
      - clk
      - 120 / 0
      - 120 / 0
      - as ``phv_o``
-     - +177.6 (S3) / +118.5 (S2)
+     - +194.1 (S3) / +129.3 (S2)
    * - stage
      - in: ``ft_i_valid``, ``ft_i_side[*]``, ``ft_i_data[*]``
      - clk
      - 200 / 20
      - 200 / 20
      - hub's link register (R) + corner channel = 200
-     - +95.1 (S3) / +43.9 (S0)
+     - +96.6 (S3) / +61.6 (S0)
    * - stage
      - out: ``ft_o_valid``, ``ft_o_side[*]``, ``ft_o_data[*]``
      - clk
      - 550 / 0
      - 550 / 0
      - segment's 500 at ``out_phv`` + 50 of top port buffer and wire
-     - +95.1 (S3) / +43.9 (S0)
+     - +96.6 (S3) / +61.6 (S0)
    * - stage
      - in: ``rst_n``, ``stage_id[*]``
      - clk
@@ -143,7 +141,7 @@ was not redone from it.
      - 300 / 20
      - the top's reset register and its feed, up to 300 um (``stage_id`` is
        tied in the top)
-     - +354.9 (S3) / +35.4 (S1)
+     - +359.8 (S3) / +37.7 (S2)
    * - stage
      - in: ``scan_in[0:26]``
      - clk
@@ -151,70 +149,70 @@ was not redone from it.
      - 2500 / 0
      - func: the top's 400 + 50 of port buffer and wire. Shift: tester's 2000
        + 500 of top wire
-     - +54.2 (S2) / +1.5 (S3)
+     - +56.1 (S0) / +10.6 (S3)
    * - stage
      - out: ``scan_out[0:26]``
      - clk
      - 300 / 0
      - 2500 / 0
      - shift: tester's 2000 + 500 of top wire
-     - +130.1 (S2) / +67.6 (S0)
+     - +139.6 (S2) / +49.9 (S0)
    * - stage
      - in: ``cfg_i_valid``, ``cfg_i_data[*]``
      - cfg_clk
      - 180 / 20
      - 180 / 20
      - R + corridor, as ``phv_i``
-     - +4446.1 (S3) / +57.0 (S0)
+     - +4433.2 (S3) / +56.7 (S0)
    * - stage
      - out: ``cfg_o_valid``, ``cfg_o_data[*]``
      - cfg_clk
      - 120 / 0
      - 120 / 0
      - as ``phv_o``
-     - +4446.1 (S2) / +64.6 (S0)
+     - +4433.2 (S2) / +59.1 (S1)
    * - stage
      - in: ``cfg_rst_n``
      - cfg_clk
      - 300 / 20
      - 300 / 20
      - as ``rst_n``
-     - +3671.0 (S3) / +104.6 (S0)
+     - +3736.9 (S3) / +105.0 (S0)
    * - stage
      - in: ``scan_in[27]``
      - cfg_clk
      - 300 / 0
      - 2500 / 0
      - func: no derivation in the plan. Shift: as the ``clk`` chains
-     - +2362.3 (S0) / +50.8 (S1)
+     - +2352.4 (S0) / +53.2 (S1)
    * - stage
      - out: ``scan_out[27]``
      - cfg_clk
      - 300 / 0
      - 2500 / 0
      - as ``scan_out[0:26]``
-     - +2388.5 (S3) / +105.5 (S2)
+     - +2396.5 (S3) / +104.5 (S1)
    * - hub
      - in: ``in_valid``, ``in_data[*]``
      - clk
      - 450 / 0
      - 450 / 0
      - the segment's 400 + 50 of top port buffer and wire
-     - +125.1 / +12.9
+     - +133.7 / +7.9
    * - hub
      - out: ``in_credit``
      - clk
      - 500 / 0
      - 500 / 0
      - the segment's 450 + 50
-     - +70.7 / +197.8
+     - +52.9 / +208.9
    * - hub
      - in: ``stale_i_valid``, ``stale_i_side[*]``, ``stale_i_data[*]``
      - clk
      - 130 / 20
      - 130 / 20
      - S3's pin register (R) + plain channel
-     - +395.9 / +83.3
+     - +448.5 / +56.7
    * - hub
      - out: ``link_o_valid``, ``link_o_side[*]``, ``link_o_data[*]``
      - clk
@@ -222,7 +220,7 @@ was not redone from it.
      - 330 / 0
      - corner channel 75 + S0's feedthrough 220 + the entry station's wire
        and setup 35
-     - +265.3 / +43.9
+     - +207.8 / +61.6
    * - hub
      - out: ``out_o_valid``, ``out_o_data[*]``
      - clk
@@ -230,14 +228,14 @@ was not redone from it.
      - 775 / 0
      - channel 5 + S3's feedthrough 220 + top port buffer and wire 50 + the
        segment's 500
-     - +95.1 / +105.7
+     - +96.6 / +99.0
    * - hub
      - in: ``rst_n``
      - clk
      - 300 / 20
      - 300 / 20
      - as the stage's ``rst_n`` (not in the plan's table)
-     - +481.8 / +87.7
+     - +496.8 / +67.1
    * - hub
      - in: ``scan_in[0:39]``
      - clk
@@ -245,49 +243,49 @@ was not redone from it.
      - 2500 / 0
      - func: the top's 400 + 100, because the ports lie up to 250 um away.
        Shift: as the stage
-     - -22.1 / +87.3
+     - +66.3 / +60.3
    * - hub
      - out: ``scan_out[0:39]``
      - clk
      - 300 / 0
      - 2500 / 0
      - as the stage
-     - +157.8 / +71.6
+     - +128.0 / +94.1
    * - hub
      - in: ``cfg_i_valid``, ``cfg_i_data[*]``
      - cfg_clk
      - 130 / 20
      - 130 / 20
      - S3's pin register (R) + plain channel
-     - +4500.1 / +91.2
+     - +4480.5 / +81.4
    * - hub
      - out: ``cfg_o_valid``, ``cfg_o_data[*]``
      - cfg_clk
      - 120 / 0
      - 120 / 0
      - as the stage's ``cfg_o``
-     - +4563.1 / +48.9
+     - +4547.1 / +52.7
    * - hub
      - in: ``cfg_rst_n``
      - cfg_clk
      - 300 / 20
      - 300 / 20
      - as the stage's (not in the plan's table)
-     - +3897.0 / +497.9
+     - +3962.5 / +455.5
    * - hub
      - in: ``scan_in[40]``
      - cfg_clk
      - 300 / 0
      - 2500 / 0
      - as the stage's ``scan_in[27]``
-     - +2409.6 / +85.8
+     - +2413.5 / +82.7
    * - hub
      - out: ``scan_out[40]``
      - cfg_clk
      - 300 / 0
      - 2500 / 0
      - as the stage's ``scan_out[27]``
-     - +2430.6 / +135.4
+     - +2406.8 / +149.4
 
 Slack of every group
 --------------------
@@ -306,11 +304,8 @@ matches no port, if a partition port belongs to no group or to two, or if a
 slack cannot be read. A group that the top connects but no check times is
 written as ``untimed`` in the table, and the script fails on it too.
 The table is committed with the record of the flat timing run that it was
-made from. ``runs/port_slack_07.txt`` comes from flat_timing_07 of the
-release build, and every group is timed there. It is identical, group by
-group, to ``runs/port_slack_06.txt`` of the build before the hub's routed
-hold ECO, because the three hold cells of that ECO sit on scan connections
-inside the hub.
+made from. ``runs/port_slack_09.txt`` comes from flat_timing_09 of the
+release build, and every group is timed there.
 
 Where the figures disagree
 --------------------------

@@ -183,7 +183,7 @@ Slack and wire delay
 --------------------
 
 The figures below come from ``make port-slack`` on the flat timing of the
-release build (flat_timing_07, ``runs/port_slack_07.txt``), in ``func``.
+release build (flat_timing_09, ``runs/port_slack_09.txt``), in ``func``.
 Setup is at SS and hold at FF, each for the worst bit of the receiving
 port group. The crossing is the time at SS from the sending side's last
 pin, or the top's launching register or port, to the receiving side's first
@@ -199,87 +199,87 @@ delay. Top cells are the top's repeaters and buffers on that stretch.
      - worst hold slack, ps
      - crossing / wire, ps, at SS
    * - entry link, hub ``link_o`` to S0 ``ft_i``
-     - +265.3 (``link_o_side[120]``)
-     - +43.9
-     - 213.7 / 75.8, 3 top cells
+     - +207.8 (``link_o_side[116]``)
+     - +61.6
+     - 257.3 / 103.1, 3 top cells
    * - S0 feedthrough out to the entry station
      - as above (one path)
-     - +43.9
-     - 49.3 / 49.3, none
+     - +61.6
+     - 56.1 / 56.1, none
    * - entry station to S0 ``phv_i``
-     - +430.0 (``phv_i_data[487]``)
-     - +48.1
-     - 98.5 / 9.5, 1 top cell
+     - +424.7 (``phv_i_data[487]``)
+     - +62.6
+     - 98.3 / 9.4, 1 top cell
    * - forward PHV, S0 to S1
-     - +510.6 (``phv_i_data[290]``)
-     - +21.3
-     - 2.5 / 2.5, none
+     - +526.6 (``phv_i_data[290]``)
+     - +19.8
+     - 2.4 / 2.4, none
    * - forward PHV, S1 to S2
-     - +511.4 (``phv_i_data[290]``)
-     - +28.4
+     - +518.7 (``phv_i_data[290]``)
+     - +23.0
      - 1.2 / 1.2, none
    * - forward PHV, S2 to S3
-     - +358.4 (``phv_i_data[221]``)
-     - +61.4
-     - 131.9 / 71.8, 1 top cell
+     - +389.3 (``phv_i_data[221]``)
+     - +68.5
+     - 123.5 / 50.2, 2 top cells
    * - stale return, S3 to hub
-     - +395.9 (``stale_i_data[122]``)
-     - +83.3
+     - +448.5 (``stale_i_data[122]``)
+     - +56.7
      - 2.1 / 2.1, none
    * - ring, S3 to S2
-     - +177.6 (``ring_i_word[66]``)
-     - +216.1
-     - 63.5 / 63.5, none
+     - +194.1 (``ring_i_word[66]``)
+     - +213.0
+     - 54.3 / 54.3, none
    * - ring, S2 to S1
-     - +289.6 (``ring_i_word[66]``)
-     - +118.5
+     - +292.5 (``ring_i_word[66]``)
+     - +129.3
      - 1.1 / 1.1, none
    * - ring, S1 to S0
-     - +284.0 (``ring_i_word[66]``)
-     - +130.2
-     - 2.3 / 2.3, none
+     - +278.2 (``ring_i_word[66]``)
+     - +137.7
+     - 2.4 / 2.4, none
    * - PHV output, hub ``out_o`` to S3 ``ft_i``
-     - +95.1 (``out_o_data[343]``, to the port)
-     - +105.7
-     - 122.4 / 1.0, 1 top cell
+     - +96.6 (``out_o_data[161]``, to the port)
+     - +99.0
+     - 2.2 / 2.2, none
    * - PHV output, S3 ``ft_o`` to ``out_phv``
      - as above (one path)
-     - +105.7
-     - 78.4 / 23.6, 1 top cell
+     - +99.0
+     - 183.8 / 96.8, 1 top cell
    * - configuration ring, top head to S0
-     - +4573.2 (``cfg_i_valid``)
-     - +57.0
-     - 63.7 / 4.7, 1 top cell
+     - +4565.8 (``cfg_i_valid``)
+     - +56.7
+     - 64.3 / 4.8, 1 top cell
    * - configuration ring, S2 to S3
-     - +4446.1 (``cfg_i_valid``)
-     - +111.4
-     - 58.1 / 58.1, none
+     - +4433.2 (``cfg_i_valid``)
+     - +105.0
+     - 57.3 / 57.3, none
    * - configuration ring, hub to tail register
-     - +4563.1 (``cfg_o_data[6]``)
-     - +48.9
-     - 219.4 / 0.3, 2 top cells
+     - +4547.1 (``cfg_o_data[4]``)
+     - +52.7
+     - 219.0 / 0.3, 2 top cells
    * - core reset, top to S0, S1, S2, S3
-     - +432.9, +433.8, +417.8, +354.9
-     - +39.8, +35.4, +35.4, +49.9
-     - S3: 85.7 / 17.2, 1 top cell
+     - +424.8, +399.3, +423.0, +359.8
+     - +55.8, +48.1, +37.7, +49.0
+     - S3: 86.1 / 17.4, 1 top cell
    * - core reset, top to hub
-     - +481.8
-     - +87.7
-     - 29.5 / 1.0, 1 top cell
+     - +496.8
+     - +67.1
+     - 41.1 / 2.0, 1 top cell
    * - parser's PHV into the hub
-     - +125.1 (``in_data[442]``)
-     - +12.9
-     - 36.1 / 2.2, 1 top cell
+     - +133.7 (``in_data[442]``)
+     - +7.9
+     - 36.2 / 2.2, 1 top cell
    * - credit, hub to ``in_credit``
-     - +70.7
-     - +197.8
-     - 177.4 / 39.8, 6 top cells
+     - +52.9
+     - +208.9
+     - 191.1 / 50.6, 6 top cells
 
 The forward hops between neighbouring stages and the ring between S2, S1
 and S0 cross their channel in 1 to 3 ps, because facing pins line up. The
 long crossings are the entry link around the notch, the corridor hop from
 S2 to S3, the ring from S3 to S2 and the credit path, and each of them has
-at least 70 ps of setup slack.
+at least 50 ps of setup slack (the credit path, +52.9 ps).
 
 Latency
 -------
@@ -313,8 +313,8 @@ The stale return counts from S3's output register and takes 4 cycles,
 against a bound of 11. Both sums equal the bench's figures,
 ``FIGURE ring_write_cycles 5`` and ``FIGURE stale_return_cycles 4``, which
 the sign-off runs of the release build report as ``bench_ring_write_cycles=5``
-and ``bench_stale_return_cycles=4`` (signoff_stage_09, signoff_hub_11,
-signoff_top_09).
+and ``bench_stale_return_cycles=4`` (signoff_stage_11, signoff_hub_13,
+signoff_top_12).
 
 The same hops give the PHV's 30 cycles through the segment. A PHV taken by
 the hub's input register at edge t is in the link register at t + 3, the

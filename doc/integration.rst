@@ -9,19 +9,16 @@ those of the interface specification ("Top ports"). This document gives what
 the chip needs around the macro: geometry, timing at the boundary, clocks,
 supply, resets, configuration, scan, and what is estimated or still open.
 
-The release build is run release_signoff_02 (sign-off runs
-signoff_stage_10, signoff_hub_12 and signoff_top_11, flat timing and own
-checks in flat_timing_08 and own_checks_08). It differs from the build
-before it, release_signoff_01, only in the partitions' routed ECO, which
-repaired their slew on a few nets. Most figures below were read on
-release_signoff_01 (signoff_stage_09, signoff_hub_11, signoff_top_09,
-flat_timing_07, own_checks_07), and each names its run.
+The release build is run release_signoff_03 of release 1.1 (sign-off runs
+signoff_stage_11, signoff_hub_13 and signoff_top_12, flat timing and own
+checks in flat_timing_09 and own_checks_09). Each figure below names its
+run. A few were read on earlier builds of the same floorplan and say so.
 
 Outline
 -------
 
 The macro is an L: a 548.64 x 274.32 um box less its lower-left quarter,
-274.32 x 137.16 um, which is left free for the parser (own_checks_07). The
+274.32 x 137.16 um, which is left free for the parser (own_checks_09). The
 corners, counter-clockwise from the notch's top-left corner, are (0,
 137.16), (274.32, 137.16), (274.32, 0), (548.64, 0), (548.64, 274.32) and
 (0, 274.32). The box is 150,503 um2, the L 112,877 um2.
@@ -102,21 +99,23 @@ the clock port. The macro's own sign-off takes the top's mean register
 arrival, and the flat timing of the assembly takes, for each port group, the
 register nearest the mean arrival of the registers that capture or launch
 it. For the parser's PHV that is one of the hub's 516 input registers
-(``u_hub/input_data[317]_reg``), and for ``rst_n`` the top's first reset
-register (flat_timing_07). The parser, the next segment and the tester must
+(``u_hub/input_data[315]_reg`` at SS, ``input_data[370]_reg`` at FF), and
+for ``rst_n`` the top's first reset register (flat_timing_09). The parser, the next segment and the tester must
 therefore be clocked against the arrival at those registers, which is the
 insertion delay given under "Clocks" below. OpenSTA removes no common-path
 pessimism between the reference register and the capturing one, so the
 macro repairs hold at its boundary inputs from 0 ps (plan, "Port budgets").
 
-In flat_timing_07 the assembly misses setup by 22.1 ps at SS in ``func`` on
-one scan input into the hub (``scan_in[146]``), where the hub's hold repair
-at that input added 405 ps of hold buffers. The release build's
-flat_timing_08 misses the same path by 12.9 ps. Every other path meets setup
-and hold in both modes, and the worst hold path that crosses a partition edge has
-+1.5 ps at FF (``scan_in[86]`` into S3). The partitions' own budgets, their derivation and the
-slack of each group are in the document "Port budgets", and the buses
-between them in "Bus plan as built".
+In flat_timing_09 the assembly meets setup and hold in both modes. The
+worst setup path, +5.8 ps at SS in ``func``, runs inside S1 from its action
+SRAM to an operand register, and the worst hold path, +0.4 ps at FF, inside
+the hub. Of the paths that cross a level boundary, the worst setup path has
++52.9 ps (the hub's credit register to ``in_credit``) and the worst hold path
++29.9 ps (``in_phv_valid`` into the hub), both at SS. Release 1.0 missed
+setup by 12.9 ps on one scan input into the hub (flat_timing_08), which
+release 1.1 repaired in the hub's clock tree. The partitions' own budgets,
+their derivation and the slack of each group are in the document "Port
+budgets", and the buses between them in "Bus plan as built".
 
 Clocks
 ------
@@ -130,28 +129,29 @@ clock latency and left out of hold.
 Each clock reaches every partition's clock pin through a feed of its own from
 the port, built by the top. The insertion delay from the clock port to the
 mean arrival at each level's registers, at the slow and fast corners
-(own_checks_07, on the same databases as flat_timing_07):
+(own_checks_09):
 
 =========  ======  =============================  =============================
 clock      level   SS: feed + own tree = mean     FF: feed + own tree = mean
 =========  ======  =============================  =============================
-clk        hub     222.3 + 346.2 = 568.5 ps       136.8 + 209.5 = 346.4 ps
-clk        S0      373.5 + 255.3 = 628.8 ps       223.9 + 152.5 = 376.4 ps
-clk        S1      379.6 + 255.3 = 634.9 ps       225.9 + 152.5 = 378.4 ps
-clk        S2      383.0 + 255.3 = 638.3 ps       218.2 + 152.5 = 370.7 ps
-clk        S3      382.5 + 255.3 = 637.8 ps       241.5 + 152.5 = 394.0 ps
-cfg_clk    hub     290.9 + 196.9 = 487.8 ps       177.2 + 114.0 = 291.2 ps
-cfg_clk    S0      298.1 + 179.2 = 477.3 ps       183.6 + 103.1 = 286.7 ps
-cfg_clk    S1      301.2 + 179.2 = 480.4 ps       181.9 + 103.1 = 285.0 ps
-cfg_clk    S2      304.1 + 179.2 = 483.3 ps       177.5 + 103.1 = 280.6 ps
-cfg_clk    S3      310.7 + 179.2 = 489.9 ps       200.0 + 103.1 = 303.1 ps
-cfg_clk    top     465.4 ps (mean only)           not printed
+clk        hub     237.4 + 346.8 = 584.2 ps       148.2 + 209.6 = 357.8 ps
+clk        S0      323.2 + 255.3 = 578.5 ps       193.2 + 152.5 = 345.8 ps
+clk        S1      340.0 + 255.3 = 595.3 ps       199.6 + 152.5 = 352.1 ps
+clk        S2      345.6 + 255.3 = 600.9 ps       200.1 + 152.5 = 352.6 ps
+clk        S3      348.1 + 255.3 = 603.4 ps       222.9 + 152.5 = 375.5 ps
+clk        top     591.1 ps (own registers)       361.5 ps (own registers)
+cfg_clk    hub     305.5 + 195.9 = 501.4 ps       182.6 + 113.3 = 295.9 ps
+cfg_clk    S0      300.2 + 179.2 = 479.4 ps       186.5 + 103.1 = 289.6 ps
+cfg_clk    S1      314.4 + 179.2 = 493.6 ps       182.8 + 103.1 = 285.9 ps
+cfg_clk    S2      320.1 + 179.2 = 499.4 ps       183.2 + 103.1 = 286.3 ps
+cfg_clk    S3      314.6 + 179.2 = 493.9 ps       202.6 + 103.1 = 305.7 ps
+cfg_clk    top     471.3 ps (own registers)       294.6 ps (own registers)
 =========  ======  =============================  =============================
 
-The mean arrivals of the levels, the top's own included, spread 69.8 ps at
-SS and 47.6 ps at FF on ``clk``, and 24.4 and 22.6 ps on ``cfg_clk``. Each
-boundary between two levels keeps its offset within its own hold budget
-less 5 ps, and all 52 boundaries pass (own_checks_07). Inside a partition
+The mean arrivals of the levels spread 24.9 ps at SS and 29.7 ps at FF on
+``clk``, and 30.1 and 19.8 ps on ``cfg_clk``. Each boundary between two
+levels keeps its offset within its own hold budget less 5 ps, and all 52
+boundaries pass (own_checks_09). Inside a partition
 the port registers stay within 30 ps of the partition's mean arrival (plan,
 "Clocking"). No run has reported the
 insertion delay at the typical corner, nor the earliest and latest register
@@ -180,7 +180,7 @@ M1, M2      rails of the rows
 The partitions draw nothing above M6, and the top uses M7 for signals only
 in its channels. The specification allows a static drop of 3% per rail,
 shared as 2.0% for the top's grid and 1.0% for each partition's own grid.
-At the typical corner (0.70 V), on the workload's power, own_checks_07
+At the typical corner (0.70 V), on the workload's power, own_checks_09
 summed the levels:
 
 =============  ======================  ======================
@@ -190,7 +190,7 @@ S0             0.96 + 1.49 = 2.44%     0.78 + 1.30 = 2.08%
 S1             0.96 + 1.22 = 2.18%     0.78 + 1.36 = 2.14%
 S2             0.96 + 1.71 = 2.67%     0.78 + 1.08 = 1.86%
 S3             0.96 + 1.71 = 2.67%     0.78 + 1.10 = 1.88%
-hub            0.46 + 1.20 = 1.66%     0.52 + 1.25 = 1.77%
+hub            0.46 + 1.20 = 1.66%     0.51 + 1.25 = 1.76%
 =============  ======================  ======================
 
 "Top" is the top grid's drop at the partition's pins. The worst is 2.67% of
@@ -198,9 +198,9 @@ VDD at S2 and S3 and 2.14% of VSS at S1. The stage's own worst node is the clock
 buffer of an SRAM.
 
 The sign-off power check runs the bench's workload on each level's final
-netlist: 39.4 mW a stage (signoff_stage_09), 23.7 mW for the hub
-(signoff_hub_11) and 3.6 mW for the top's own logic (signoff_top_09), so
-185.1 mW for the whole macro.
+netlist: 39.4 mW a stage (signoff_stage_11), 23.7 mW for the hub
+(signoff_hub_13) and 3.5 mW for the top's own logic (signoff_top_12), so
+185.0 mW for the whole macro.
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
 
@@ -272,7 +272,7 @@ top         4         156 (95 flops)     226 flops
 ==========  ========  =================  ==================
 
 The lengths are those of the chain table that ``make views`` traces from the
-routed netlists. The scan shift simulation of own_checks_07 shifted 41,551 flops through
+routed netlists. The scan shift simulation of own_checks_09 shifted 41,551 flops through
 every chain of the routed macro. Between a scan port and its partition
 there are only the top's port buffers. Shift runs at 100 MHz on both clocks
 with the tester given 4000 ps on each side. The constraints have no capture
@@ -301,7 +301,7 @@ DRC and LVS
 The kit's DRC deck runs on a sample of windows (36 of 143 in the stage, 39 of
 195 in the hub, 308 of 1,540 in the top), and markers of the rules that
 stock blocks break too are not judged. Every level passes DRC on that basis
-(signoff_stage_09, signoff_hub_11, signoff_top_09). The kit has no LVS deck.
+(signoff_stage_11, signoff_hub_13, signoff_top_12). The kit has no LVS deck.
 Sign-off's LVS traces the GDS's metal and vias to the cells' pins and
 extracts no device, and every level passes that trace. The kit has no
 antenna rules, so no antenna check was made.
@@ -325,10 +325,10 @@ Open at this build (the project overview, "Open items", and sign-off's
 pending list):
 
 * The segment is not signed off. ``mau_stage`` and ``mau_hub`` give SIGNOFF
-  PASS (signoff_stage_10, signoff_hub_12), and the top is open on the items
-  below.
-* Flat setup misses by 12.9 ps on one scan input into the hub in ``func``
-  (flat_timing_08).
+  PASS (signoff_stage_11, signoff_hub_13), and the top is open on the items
+  below (signoff_top_12).
+* Hold margins at FF are thin: +0.4 ps in the hub, +0.2 ps in the top and
+  +0.4 ps in the flat timing (flat_timing_09).
 * The corner channel (16.0 um) and the right corridor (19.0 um) are over the
   12 um of a plain channel, and the box is 150,503 um2 against the outline
   goal of 143,000 um2.

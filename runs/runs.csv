@@ -142,3 +142,6 @@ release_hub_05,2026-12-24,bbf7645,mau_hub,signoff --release,0.0051,0.000,0.0004,
 signoff_top_12,2026-12-24,bbf7645,mau_top,signoff (both modes),0.0729,0.000,0.0002,,0,150503,1752,"release_signoff_03; SIGNOFF OPEN: 29 pass, record and levels among them; open: goals (die area 150,503), faults (channel fault not judged); clock slew 53.6 ps; mutants 28/30 18/20; IR 1.71%; power 185.0 mW"
 flat_timing_09,2026-12-24,bbf7645,assembly,flat timing (extracted),0.0058,,0.0004,,,,,"release_signoff_03; passes: func SS setup +5.8 ps (S1 action SRAM to operand register), func FF hold +0.4 ps inside the hub; shift +118.7 ps / +0.4 ps"
 own_checks_09,2026-12-24,bbf7645,assembly,own checks,,,,,,,,"release_signoff_03; floorplans, four-state, scan shift (41,551 flops), SLVT 5.07%, IR summed VDD 2.67% VSS 2.14%, flat timing, clock boundaries 52 of 52 pass (clk spread 24.9 ps SS, 29.7 ps FF); channels (16.0 and 19.0 um) fail"
+release_top_04,2026-12-24,bbf7645,mau_top,signoff --release,0.0729,0.000,0.0002,,0,150503,1752,"release_signoff_03 build; SIGNOFF FAIL under the release bars: 29 pass; goals (die area) and faults (channels) fail, both pending"
+port_slack_09,2026-12-24,bbf7645,assembly,flat port slack,0.0529,,0.0079,,,,,"release_signoff_03; make port-slack after make signoff; every group meets timing; worst boundary setup in_credit +52.9 ps, worst boundary hold hub in +7.9 ps; hub scan_in +66.3 ps (-12.9 ps in port_slack_08)"
+release_signoff_03,2026-12-24,bbf7645,assembly,make signoff (empty build folder),0.0058,0.000,0.0004,,0,150503,,"SIGNOFF_JOBS=7 make -j2 signoff in 4 h 4 min; stage and hub SIGNOFF PASS (also --release); top SIGNOFF OPEN on goals and faults; flat timing passes; own checks pass but channels"

@@ -9,59 +9,56 @@ and a packet that read an entry too early is marked stale, queued in the ring
 hub and replayed. The design has three levels: `mau_stage` (placed four
 times), `mau_hub` and `mau_top`.
 
-![The segment after detailed routing, run release_signoff_02: the notch at lower left, the top's own logic above it, S0 to S2 along the top, the hub and S3 below](runs/img/mau_top_route.png)
+![The segment after detailed routing, run release_signoff_03: the notch at lower left, the top's own logic above it, S0 to S2 along the top, the hub and S3 below](runs/img/mau_top_route.png)
 
-**Status: the partitions are signed off, the segment is not.** One `make
-signoff` in a clean checkout of commit 83086c8 (run release_signoff_02)
-built every level to GDS with its ECOs, wrote the hand-off views, ran
-`signoff run` on every level in both modes (`func`, `shift`) and ran the
-project's own checks. Its build folder started empty at commit 3a90912, whose
-flow inputs equal 83086c8's up to the routed ECO, and the content stamps
-reran everything from that step on (see the run record).
+**Status: the partitions are signed off and the assembly meets timing flat;
+the segment is not signed off.** One `make signoff` from an empty build
+folder, in a clean checkout of commit bbf7645 (run release_signoff_03), built
+every level to GDS with its ECOs, wrote the hand-off views, ran `signoff run`
+on every level in both modes (`func`, `shift`) and ran the project's own
+checks.
 
-`mau_stage` and `mau_hub` give SIGNOFF PASS, in their ordinary runs
-(signoff_stage_10, signoff_hub_12) and under `--release` (release_stage_03,
-release_hub_04). The routed ECO now repairs the last slew misses by resizing,
-copying or repeating the failing net's own driver on the extracted wires,
-and splits the stage's one slow clock leaf (partition_eco_04). The top is
-SIGNOFF OPEN on the outline goal and the channel check's fault
-(signoff_top_11; its run inside `make signoff`, signoff_top_10, failed only
-its `record` check, see "Release 1.0"). The own checks pass except the plain channels and the flat timing, which
-misses setup by 12.9 ps on one scan input of the hub in `func`. Every
-miss stands in `signoff/pending` with its figure and cause, and "Release
-1.0" below lists them.
+`mau_stage` and `mau_hub` give SIGNOFF PASS, in their runs inside `make
+signoff` (signoff_stage_11, signoff_hub_13) and under `--release`
+(release_stage_04, release_hub_05). The top is SIGNOFF OPEN on the outline
+goal and the channel check's fault (signoff_top_12), and passes its other 29
+checks. The flat timing of the whole assembly now passes setup and hold in
+both modes (+5.8 ps setup at SS, +0.4 ps hold at FF): the clock tree step
+splits the hub's one wide queue branch, whose late clock had made the hub
+put three hold buffers (332 ps at SS) on a scan input (partition_route_07). The own checks pass
+except the plain channels. Every miss stands in `signoff/pending` with its
+figure and cause, and "Release 1.1" below lists them.
 
-The figures below come from that run unless a row names another. See
-`runs/release_signoff_02.rst`, `runs/runs.csv`, `runs/signoff_*.txt` and
-`runs/own_checks_08.txt`.
+The figures below come from that run. See `runs/release_signoff_03.rst`,
+`runs/runs.csv`, `runs/signoff_*.txt` and `runs/own_checks_09.txt`.
 
 ## Targets and results
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage +5.1 ps, hub +5.7 ps, top +25.0 ps; flat -12.9 ps on `scan_in[146]` into the hub (func; -22.1 ps in flat_timing_07) | signoff_stage_10, signoff_hub_12, signoff_top_11, flat_timing_08 | met per level, missed flat |
-| hold, SS and FF, 10 ps uncertainty | no violation | stage +2.4 ps, hub +0.05 ps (hold cells from the routed ECO), top +14.3 ps; flat +0.1 ps at FF inside the hub, every level boundary passes | signoff_stage_10, signoff_hub_12, signoff_top_11, flat_timing_08 | met |
-| slew | Liberty's 320 ps | no pin over on any level, after the routed ECO's driver repair (stage before: 42 pins, worst 351 ps; hub: 97, worst 659 ps) | signoff_stage_10, signoff_hub_12, signoff_top_11, partition_eco_04 | met |
-| clock slew at TT | 60 ps | stage 47.0 ps (63.2 ps before its worst leaf was split); hub 45.5 ps; top 54.2 ps | signoff_stage_10, signoff_hub_12, signoff_top_11 | met |
-| routing, DRC, LVS trace | clean | router: 0 violations on every level; sign-off routing, DRC and LVS clean on every level (the kit has no LVS deck, so LVS is a trace of the metal to the cells' pins) | release_signoff_02 (flow logs), signoff_stage_10, signoff_hub_12, signoff_top_11 | met |
-| cells | about 126,000 | 168,148 after synthesis (4 x 32,107 + 37,968 + 1,752); 209,487 placed cells over the assembly with taps and buffers | signoff runs, own `slvt_share.sh` (own_checks_08) | above plan with `SALU_COUNT` 2, the lowest accepted value |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage +5.1 ps, hub +5.1 ps, top +72.9 ps; flat +5.8 ps (S1's action SRAM into its operand register) | signoff_stage_11, signoff_hub_13, signoff_top_12, own `flat_timing.sh` (own_checks_09) | met |
+| hold, SS and FF, 10 ps uncertainty | no violation | stage +2.4 ps, hub +0.4 ps, top +0.2 ps (each at FF, with the hold cells of the routed ECO); flat +0.4 ps at FF inside the hub, every level boundary passes | signoff_stage_11, signoff_hub_13, signoff_top_12, own_checks_09 | met |
+| slew | Liberty's 320 ps | no pin over on any level, after the routed ECO's driver repair | signoff_stage_11, signoff_hub_13, signoff_top_12 | met |
+| clock slew at TT | 60 ps | stage 47.0 ps, hub 48.2 ps, top 53.6 ps | signoff_stage_11, signoff_hub_13, signoff_top_12 | met |
+| routing, DRC, LVS trace | clean | router: 0 violations on every level; sign-off routing, DRC and LVS clean on every level (the kit has no LVS deck, so LVS is a trace of the metal to the cells' pins) | release_signoff_03 (flow logs), signoff_stage_11, signoff_hub_13, signoff_top_12 | met |
+| cells | about 126,000 | 168,148 after synthesis (4 x 32,107 + 37,968 + 1,752); 208,974 placed cells over the assembly with taps and buffers | signoff runs, own `slvt_share.sh` (own_checks_09) | above plan with `SALU_COUNT` 2, the lowest accepted value |
 | SRAM macros | 22 | 14 (4 x 3 + 2), from `SALU_COUNT` 2 | synth_salu_01 | follows the cell count |
-| die area (outline goal) | at most 143,000 um2 | 150,503 um2 (548.6 x 274.3 um box) | signoff_top_11 | missed with the channels |
+| die area (outline goal) | at most 143,000 um2 | 150,503 um2 (548.6 x 274.3 um box) | signoff_top_12 | missed with the channels |
 | throughput | 1000 Mpps | 1000 Mpps | bench `workload` | met |
 | ring write, last stage's ALU to first stage's bank | at most 8 cycles | 5 | bench `ring_write` | met |
 | stale PHV return, queue empty | at most 11 cycles | 4 | bench `stale_return` | met |
-| starting utilization per partition | 52% | 51.7% (stage), 51.9% (hub) | own floorplan check (own_checks_08) | met |
-| SLVT share | at most 28% of cells | 5.02% over the assembly | own `slvt_share.sh` (own_checks_08) | met |
-| plain channels | at most 12 um | corner channel between S0 and S1 16.0 um, right corridor beside S2 and S3 19.0 um | own `channels.sh` (own_checks_08), top_channels_01, top_channels_02 | missed after three attempts |
-| static IR drop per rail | at most 3% (1.0% each partition, 2.0% top) | each level within its share (stage 0.96%, hub 0.52%, top 1.71%); summed over the levels 2.67% VDD, 2.14% VSS | signoff_stage_10, signoff_hub_12, signoff_top_11, own `ir_sum.sh` (own_checks_08) | met |
-| clock balance across levels | each boundary's offset within its hold budget less 5 ps (plan, "Clocking") | 52 of 52 boundaries, tightest budget 8.3 ps (top into S2, receiver 21.4 ps earlier, 29.8 ps of hold slack); spread of mean clk arrivals 69.9 ps (SS) and 49.6 ps (FF), reported only | own `clock_tree.sh` (own_checks_08) | met |
-| scan chains | at most 300 flops, one domain | all 157 chains of the routed assembly (41,551 flops) shifted through in simulation; longest 279 | own `scan_shift.sh` (own_checks_08), `make views` chain table | met |
-| four-state reset | no control output unknown after reset | every sampled control output known | own `four_state.sh` (own_checks_08) | met |
-| bench | all runs pass | 12 runs, 16 of 16 items on the RTL and 24 of 24 gate-level items on every level | signoff `bench`, `gatesim` (signoff_stage_10, signoff_hub_12, signoff_top_11) | met |
+| starting utilization per partition | 52% | 51.7% (stage), 51.9% (hub) | own floorplan check (own_checks_09) | met |
+| SLVT share | at most 28% of cells | 5.07% over the assembly | own `slvt_share.sh` (own_checks_09) | met |
+| plain channels | at most 12 um | corner channel between S0 and S1 16.0 um, right corridor beside S2 and S3 19.0 um | own `channels.sh` (own_checks_09), top_channels_01, top_channels_02 | missed after three attempts |
+| static IR drop per rail | at most 3% (1.0% each partition, 2.0% top) | each level within its share (stage 0.96%, hub 0.51%, top 1.71%); summed over the levels 2.67% VDD, 2.14% VSS | signoff_stage_11, signoff_hub_13, signoff_top_12, own `ir_sum.sh` (own_checks_09) | met |
+| clock balance across levels | each boundary's offset within its hold budget less 5 ps (plan, "Clocking") | 52 of 52 boundaries, tightest budget 14.7 ps (top into S2, receiver 23.1 ps earlier, 37.7 ps of hold slack); spread of mean `clk` arrivals 24.9 ps (SS) and 29.7 ps (FF), reported only | own `clock_tree.sh` (own_checks_09) | met |
+| scan chains | at most 300 flops, one domain | all 157 chains of the routed assembly (41,551 flops) shifted through in simulation; longest 279 | own `scan_shift.sh` (own_checks_09), `make views` chain table | met |
+| four-state reset | no control output unknown after reset | every sampled control output known | own `four_state.sh` (own_checks_09) | met |
+| bench | all runs pass | 12 runs, 16 of 16 items on the RTL and 24 of 24 gate-level items on every level | signoff `bench`, `gatesim` (signoff_stage_11, signoff_hub_13, signoff_top_12) | met |
 | coverage | 90% lines and branches | pass on every level | signoff `coverage` (same runs) | met |
-| mutants | 85% of 30, 70% of 20 | stage 29 of 30 and 19 of 20; hub 27 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | signoff `mutants` (signoff_stage_10, signoff_hub_12, signoff_top_11) | met; every survivor has a test or a written reason (test plan) |
+| mutants | 85% of 30, 70% of 20 | stage 29 of 30 and 19 of 20; hub 27 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | signoff `mutants` (signoff_stage_11, signoff_hub_13, signoff_top_12) | met; every survivor has a test or a written reason (test plan) |
 | consistency models | pass | 8 of 9 configurations pass and 14 counterexample runs fail as intended; `message_protocol` exceeds its replay bound of five and is a listed miss (`message_protocol_seven` passes at seven) | `make model` | one listed miss |
-| power, workload at TT | none stated | 185.1 mW summed over the levels' own runs (4 x 39.4 + 23.7 + 3.6, the top's own logic) | signoff `power` (signoff_stage_10, signoff_hub_12, signoff_top_11) | estimate (typical-only SRAM views) |
+| power, workload at TT | none stated | 185.0 mW summed over the levels' own runs (4 x 39.4 + 23.7 + 3.5, the top's own logic) | signoff `power` (signoff_stage_11, signoff_hub_13, signoff_top_12) | estimate (typical-only SRAM views) |
 
 Cell counts are Yosys and OpenROAD counts of kit cells. The SRAM views are
 typical-only abstracts, so every timing and power figure that rests on them is
@@ -102,16 +99,16 @@ ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`.
     make cases     # regenerate the bench cases from the reference model
     make bench     # signoff's design and bench checks at the top
 
-A partition takes about an hour (stage, 7 threads) to 95 minutes (hub,
-6 threads, with its routed hold ECO) from RTL to its abstract, most of it in
-detailed routing, and the top about 26 minutes on 14 threads once the
+A partition takes about 85 minutes (stage, 7 threads) to two hours (hub,
+6 threads, with its routed ECO) from RTL to its abstract, most of it in
+detailed routing, and the top about 25 minutes on 14 threads once the
 partitions' views exist. Those thread counts are the Makefile's defaults,
 since detailed routing repeats exactly only at a fixed count, and
 `THREADS=n` on the command line overrides them. `SIGNOFF_JOBS=7 make -j2
-signoff` from a clean checkout took 4 h 13 min on 15 cores
-(release_signoff_01): the partitions side by side, the top, the views, the
-partitions' sign-off side by side in 20 minutes, the top's in an hour (most
-of it in DRC), then the own checks in 28 minutes. Build products go to
+signoff` from an empty build folder took 4 h 4 min on 15 cores
+(release_signoff_03): the partitions side by side, the top, the views in
+18 minutes, the partitions' sign-off side by side in 17 minutes, the top's
+in 42 minutes (most of it in DRC), then the own checks in 28 minutes. Build products go to
 `build/`, which may be a link to a cache folder.
 
 ## Open items
@@ -122,24 +119,18 @@ What is closed: the specification and interface (`doc/`), the review table,
 both Murphi models but for one listed miss, the reference model and bench
 (12 runs), coverage and mutants on every level with every survivor tested or
 explained, the four-state and scan shift simulations, the SLVT share, the IR
-drop of every level, the floorplan and placement checks of CI, and every
-level's database routed without a router violation. `mau_stage` and
-`mau_hub` are signed off (SIGNOFF PASS, also under `--release`). The top
-passes every sign-off check but the outline goal and the channel check's
-fault. The hand-off views, the pin orders, the port budgets, the bus plan
-and the integration notes are in place (`make views`, `doc/`).
+drop of every level and summed, the clock balance across levels, the flat
+timing of the assembly in both modes, the floorplan and placement checks of
+CI, and every level's database routed without a router violation.
+`mau_stage` and `mau_hub` are signed off (SIGNOFF PASS, also under
+`--release`). The top passes every sign-off check but the outline goal and
+the channel check's fault. The hand-off views, the pin orders, the port
+budgets, the bus plan and the integration notes are in place (`make views`,
+`doc/`).
 
 What is open:
 
-- Flat timing (flat_timing_08): setup misses by 12.9 ps on `scan_in[146]`
-  into the hub's queue head register in `func` (22.1 ps in flat_timing_07).
-  Flat hold passes in both modes. The top's own sign-off passes the same
-  path (+25.0 ps). As read on the earlier build, the hub repaired hold at
-  that input against its own clock and put 405 ps of hold buffers on it,
-  while the top counts the core scan inputs from a register whose clock is
-  89 ps later than the capturing flop's. A larger hold minimum at the hub's
-  scan inputs was tried and not adopted (partition_eco_03).
-- Top (signoff_top_11): the outline goal fails with the channels, and the
+- Top (signoff_top_12): the outline goal fails with the channels, and the
   channel check's fault cannot be judged while the channel check fails on
   the design.
 - Channels and die area: the corner channel between S0 and S1 is 16.0 um and
@@ -162,40 +153,40 @@ What is open:
   against its bound of five (model checking, case 11).
 - A configuration reset does not cancel a `MEM_WRITE` that the hub has
   already taken (interface, "Reset pulses"); this is stated, not changed.
+- Hold margins at FF are thin: +0.4 ps in the hub and +0.2 ps in the top
+  (signoff_hub_13, signoff_top_12), +0.4 ps flat. They pass, but a small
+  change of extraction or library would turn them.
 - RTL freeze: the partitions at commit 598b8d2, the top at 9c82940 (plan,
   "RTL freeze"), with the later changes that review findings asked for
   (configuration mark, hub credit fix).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 83086c8, with the pending list of 0fbd62f and the
-recorded figures of 560d4f6 (the commits after 83086c8 change records,
-documents and `signoff/pending`, and no flow input). Its figures come from
-`SIGNOFF_JOBS=7 make -j2 signoff` in a clean checkout (run
-release_signoff_02, `runs/release_signoff_02.rst`). That checkout's build
-folder started empty at commit 3a90912, whose flow inputs equal 83086c8's up
-to the routed ECO, and `make signoff` at 83086c8 reran everything from that
-step: both partitions' routed ECO, GDS and abstracts, the top, the hand-off
-views, `signoff run` on every level, and the own checks. The earlier release
-build (release_signoff_01, commit b7a9393) stays in `runs/` as the record of
-one `make signoff` from an empty build folder.
+Release 1.1 is commit bbf7645. Its figures come from `SIGNOFF_JOBS=7 make
+-j2 signoff` in a clean checkout of that commit with an empty build folder
+(run release_signoff_03, `runs/release_signoff_03.rst`), followed by `make
+port-slack`. It replaces release 1.0 (commit 83086c8, run
+release_signoff_02): the clock tree step now splits wide branches and the
+routed ECO sizes the far feeder of a copied driver (partition_route_07), so
+the hub and the top changed, and the flat setup miss of release 1.0
+(-12.9 ps on one scan input) is gone. The stage's databases are the same as
+in release 1.0. The commits after bbf7645 change records, documents and
+`signoff/pending`, and no flow input.
 
 The partitions are signed off, the segment is not. `signoff run --release`
 on the same build says:
 
 | level | run | verdict |
 |---|---|---|
-| `mau_stage` | release_stage_03 | SIGNOFF PASS: 29 checks pass |
-| `mau_hub` | release_hub_04 | SIGNOFF PASS: 28 checks pass (release_hub_03 failed only on the hub's stale slew row in the pending list, which was then taken out) |
-| `mau_top` | release_top_03 | SIGNOFF FAIL: 29 checks pass; goals and faults, both pending, fail under the release bars |
+| `mau_stage` | release_stage_04 | SIGNOFF PASS: 29 checks pass |
+| `mau_hub` | release_hub_05 | SIGNOFF PASS: 28 checks pass |
+| `mau_top` | release_top_04 | SIGNOFF FAIL: 29 checks pass; goals and faults, both pending, fail under the release bars |
 
-The ordinary runs say SIGNOFF PASS for the stage and the hub (signoff_stage_10,
-signoff_hub_12). The top's run in `make signoff` (signoff_top_10) failed only
-its `record` check, because its setup slack (+25.0 ps) had moved more than
-the record allows from the earlier build's +3.2 ps. With `runs/signoff.csv`
-updated, signoff_top_11 on the same build says SIGNOFF OPEN (29 checks pass;
-open: goals, faults). The own checks
-pass but for the plain channels and the flat timing (own_checks_08).
+The runs inside `make signoff` say SIGNOFF PASS for the stage and the hub
+(signoff_stage_11, signoff_hub_13) and SIGNOFF OPEN for the top
+(signoff_top_12: 29 checks pass; open: goals, faults). Every level's
+`record` check passed, since `runs/signoff.csv` already held this flow's
+figures. The own checks pass but for the plain channels (own_checks_09).
 
 Pending, with figure and cause (`signoff/pending`):
 
@@ -204,4 +195,3 @@ Pending, with figure and cause (`signoff/pending`):
 | top goals | die area 150,503 um2 against 143,000 | the two channels over 12 um |
 | top faults | channel fault not judged | the channel check fails on the design |
 | channels | 16.0 and 19.0 um against 12 um | wires turn onto edge pins inside vertical channels; three attempts recorded |
-| flat timing | func setup -12.9 ps on one scan input | hub hold buffers on its scan input against a clock earlier than the port group's reference (read on the earlier build) |
