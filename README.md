@@ -37,7 +37,7 @@ The figures below come from that run. See `runs/release_signoff_03.rst`,
 | target | specification | measured | run | status |
 |---|---|---|---|---|
 | setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage +5.1 ps, hub +5.1 ps, top +72.9 ps; flat +5.8 ps (S1's action SRAM into its operand register) | signoff_stage_11, signoff_hub_13, signoff_top_12, own `flat_timing.sh` (own_checks_09) | met |
-| hold, SS and FF, 10 ps uncertainty | no violation | stage +2.4 ps, hub +0.4 ps, top +0.2 ps (each at FF, with the hold cells of the routed ECO); flat +0.4 ps at FF inside the hub, every level boundary passes | signoff_stage_11, signoff_hub_13, signoff_top_12, own_checks_09 | met |
+| hold, SS and FF, 10 ps uncertainty | no violation | stage +2.4 ps, hub +0.4 ps, top +0.2 ps (each at FF); flat +0.4 ps at FF inside the hub, every level boundary passes | signoff_stage_11, signoff_hub_13, signoff_top_12, own_checks_09 | met |
 | slew | Liberty's 320 ps | no pin over on any level, after the routed ECO's driver repair | signoff_stage_11, signoff_hub_13, signoff_top_12 | met |
 | clock slew at TT | 60 ps | stage 47.0 ps, hub 48.2 ps, top 53.6 ps | signoff_stage_11, signoff_hub_13, signoff_top_12 | met |
 | routing, DRC, LVS trace | clean | router: 0 violations on every level; sign-off routing, DRC and LVS clean on every level (the kit has no LVS deck, so LVS is a trace of the metal to the cells' pins) | release_signoff_03 (flow logs), signoff_stage_11, signoff_hub_13, signoff_top_12 | met |
