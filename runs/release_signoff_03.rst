@@ -114,10 +114,14 @@ rebuilt on the hub's new timing views: its feeds to the stages are about
 What was not run
 ----------------
 
-``make model`` does not depend on the build and was not run again. It was
-last run at commit 2575305, on a machine whose logs were lost, with the
-result that the README gives (8 of 9 configurations pass,
-``message_protocol`` a listed miss). No detailed look was taken at why the top's feeds to the stages
+``make model`` does not depend on the build. It ran after it in the same
+checkout (11:04 to 11:09 for the part that ``make -k -j3 model`` finished,
+after a plain ``make model`` from 10:24 had stopped at ``message_protocol``):
+8 of 9 configurations pass, the 14 counterexample runs each find their
+error, and ``message_protocol`` stops on its bound, the listed miss::
+
+   FAIL message_protocol: The following is the error trace for the error: replay bound exceeded
+   PASS message_protocol_seven: 33174240 states, 110410159 rules fired in 182s. No detailed look was taken at why the top's feeds to the stages
 became shorter; the figures above are what the clock balance check printed.
 The release runs read ``signoff/pending`` of commit bbf7645, which still
 held the flat timing row. That row was taken out after this run (the flat

@@ -57,7 +57,7 @@ The figures below come from that run. See `runs/release_signoff_03.rst`,
 | bench | all runs pass | 12 runs, 16 of 16 items on the RTL and 24 of 24 gate-level items on every level | signoff `bench`, `gatesim` (signoff_stage_11, signoff_hub_13, signoff_top_12) | met |
 | coverage | 90% lines and branches | pass on every level | signoff `coverage` (same runs) | met |
 | mutants | 85% of 30, 70% of 20 | stage 29 of 30 and 19 of 20; hub 27 of 30 and 20 of 20; top 28 of 30 and 18 of 20 | signoff `mutants` (signoff_stage_11, signoff_hub_13, signoff_top_12) | met; every survivor has a test or a written reason (test plan) |
-| consistency models | pass | 8 of 9 configurations pass and 14 counterexample runs fail as intended; `message_protocol` exceeds its replay bound of five and is a listed miss (`message_protocol_seven` passes at seven) | `make model` | one listed miss |
+| consistency models | pass | 8 of 9 configurations pass and 14 counterexample runs fail as intended; `message_protocol` exceeds its replay bound of five and is a listed miss (`message_protocol_seven` passes at seven) | `make model` (at commit bbf7645, after release_signoff_03) | one listed miss |
 | power, workload at TT | none stated | 185.0 mW summed over the levels' own runs (4 x 39.4 + 23.7 + 3.5, the top's own logic) | signoff `power` (signoff_stage_11, signoff_hub_13, signoff_top_12) | estimate (typical-only SRAM views) |
 
 Cell counts are Yosys and OpenROAD counts of kit cells. The SRAM views are
