@@ -116,7 +116,7 @@ What was not run
 
 ``make model`` does not depend on the build. It ran after it in the same
 checkout (11:04 to 11:09 for the part that ``make -k -j3 model`` finished,
-after a plain ``make model`` from 10:24 had stopped at ``message_protocol``):
+after a plain ``make model`` from 10:25 had stopped at ``message_protocol``):
 8 of 9 configurations pass, the 14 counterexample runs each find their
 error, and ``message_protocol`` stops on its bound, the listed miss::
 
