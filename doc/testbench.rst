@@ -1082,3 +1082,60 @@ stuck at 1 in ``bubble_placed``                ``cfg_reset``         ring WRITE.
                                                                      the mark before the next frame takes the
                                                                      bubble over, and the reader is not stale.
 =============================================  ====================  ===========================================
+
+Draws of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off runs of release_signoff_03 (commit bbf7645) drew again on every
+level. Each survivor is one of those above, except a new one in the
+configuration mark of the top's draw.
+
+=========  ================  ==========  ==============  ====================================
+level      run               all (26)    control (14)    survivors
+=========  ================  ==========  ==============  ====================================
+stage      signoff_stage_11  29 of 30    19 of 20        action SRAM bit 216,
+                                                         ``entry_stored[1]``
+hub        signoff_hub_13    27 of 30    20 of 20        the three hub mutants above
+top        signoff_top_12    28 of 30    18 of 20        stage 3's HOLD mark, ``pending`` of
+                                                         stage 0's bridge, queue row 18's
+                                                         tag bit 10, stage 3's mark lapse
+=========  ================  ==========  ==============  ====================================
+
+=============================================  =================================
+mutant                                         why no test catches it
+=============================================  =================================
+``mau_stage_config_mark``: ``remaining == 0``  A mark lapses only when the
+stuck at 0 in the clear of stage 3's mark,     bubble that set it stops trying
+so the mark never lapses                       without being placed, and a
+                                               bubble can be turned away at most
+                                               twice in stage 3. No HOLD targets
+                                               stage 3, so only a reservation
+                                               blocks a try there, and while the
+                                               mark stands no reader reserves
+                                               the entry. A window is at most 31
+                                               edges and the bubble comes back
+                                               every 28, so the third try is
+                                               placed and clears the mark. Only
+                                               a ``MEM_WRITE`` after a ring
+                                               reset can take a bubble over. In
+                                               a probe of ``cfg_reset`` with
+                                               ring resets at leads of 12 to 28
+                                               ring cycles against a blocked
+                                               write of stage 3, the next frame
+                                               reached the hub 95 to 125 cycles
+                                               after the cut one, while the
+                                               third try leaves 57 cycles after
+                                               it.
+=============================================  =================================
+
+The probe was a scratch run with its own case part and printouts in the RTL,
+and it is not part of the bench. The same mutation made by hand in every
+stage fails ``cfg_reset`` ("1 packets still missing 3000 cycles after the
+drain began"), because stage 0's entry in that run is kept waiting by a HOLD
+for several loops, so its bubble is cut while it is still turned away. The
+``pending`` survivor of stage 0's bridge repeats the access on the next two
+edges, until the acknowledge rises, so a ``STATUS`` clear acts as if it
+landed up to two edges later. That differs only for a status event between
+the first and the last of those edges, and the interface leaves the edge on
+which a register write lands open until its acknowledge, so either result
+is allowed there.
