@@ -157,9 +157,12 @@ requirements and the plan with the change; that change is not adopted. Bench run
        of outline width to spare, so even at the smallest cell it comes to
        52.5% or widens by 1.46 um and the box to 143,870 um2.
      - serious
-     - Open; the change is not adopted. A second shape of the same port,
-       joined inside the stage, adds no cells and is to be studied first.
-     - top_channels_02 (to be redone with the stage rebuilt)
+     - Open; the change is not adopted. A second shape of the same port
+       adds no cells, but the router joins a net to only one shape of a
+       port, so the flow would have to draw 2,098 joins across the stage,
+       about 88% of the free M5 at its bottom edge (estimate). Not adopted
+       either.
+     - top_channels_02, top_channels_03
    * - R18
      - Straight hops: S2's bottom pin set (726 pins) lands on the stage's
        36 um left channel and under the action SRAM, and at least 260 of its

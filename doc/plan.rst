@@ -464,7 +464,7 @@ the corridor passes the middle channel (run top_groute_01). The channels are
 now 16.0 um (corner) and 19.0 um (corridor), the narrowest that routed and met
 timing with every partition pin on a left or right edge (own_checks_05), and
 both are still above the specification's limit of 12 um for plain channels.
-This is open (top_channels_01, top_channels_02).
+This is open (top_channels_01, top_channels_02, top_channels_03).
 
 Die outline
 ~~~~~~~~~~~

@@ -82,6 +82,7 @@ flat_timing_04,2026-12-22,6afad5b,assembly,flat timing (extracted),0.006,0.000,-
 own_checks_04,2026-12-22,6afad5b,assembly,own checks,,,,,,,,"SLVT 5.32% pass; IR summed VDD 2.13% VSS 2.18% pass; scan shift 156 chains, 41,491 flops pass; four-state pass; channels 16.0 and 19.0 um fail; clock spread clk 28.6/20.6 ps, cfg_clk 32.9/20.2 ps (SS/FF) fail"
 top_channels_02a,2026-12-23,05ed19d + floorplan of the study (not committed),mau_top,global route (scratch),0.0039,0.000,0.0302,0,,,,"straight hops: link into S0's bottom edge, S2 to S3 across the middle channel; second pin sets in copies of the routed stage abstract, one M5 track a pin; widest plain channel 11.9 um; outline 533.5 x 266.8 um; after repair; nothing inside the partitions checked"
 top_channels_02b,2026-12-23,05ed19d + floorplan of the study (not committed),mau_top,global route (scratch),0.0020,0.000,0.0301,0,,,,"as 02a with two tracks a pin on M3 and M5; S0 48.8 um over the hub; outline 544.3 x 272.2 um (over the 143,000 um2 goal)"
+top_channels_03,2026-12-24,bbf7645 + probe script (not committed),mau_stage,global route (scratch probe),,,,,,,,"second M5 shape of phv_o_data[0] and phv_i_data[0] on the stage's bottom edge, 5_cts.odb of release_signoff_03; each net routed to one shape only, the side pin of phv_o_data[0] left open; no timing or overflow read"
 hub_groute_03a,2026-12-23,05ed19d,mau_hub,global route (scratch),-0.128,,0.000,97,,,,"rerun of the hub's global route on partition_route_04's tree database, slew margin 0; 86 overflows before repair; congestion picture before"
 hub_groute_03b,2026-12-23,05ed19d + slew margin 20,mau_hub,global route (scratch),-0.089,-0.687,0.006,93,,,,"same database with the stage's 20 ps slew margin: 164 buffers on 94 nets; adopted"
 hub_place_wire_01,2026-12-23,05ed19d + max wire 60,mau_hub,global route (scratch),-0.425,-22.244,-0.023,162,,,,"repair_design -max_wire_length 60 at placement: 1,875 buffers on 1,578 nets; overflow over the repair limit, no repair; dropped"

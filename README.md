@@ -49,7 +49,7 @@ The figures below come from that run. See `runs/release_signoff_03.rst`,
 | stale PHV return, queue empty | at most 11 cycles | 4 | bench `stale_return` | met |
 | starting utilization per partition | 52% | 51.7% (stage), 51.9% (hub) | own floorplan check (own_checks_09) | met |
 | SLVT share | at most 28% of cells | 5.07% over the assembly | own `slvt_share.sh` (own_checks_09) | met |
-| plain channels | at most 12 um | corner channel between S0 and S1 16.0 um, right corridor beside S2 and S3 19.0 um | own `channels.sh` (own_checks_09), top_channels_01, top_channels_02 | missed after three attempts |
+| plain channels | at most 12 um | corner channel between S0 and S1 16.0 um, right corridor beside S2 and S3 19.0 um | own `channels.sh` (own_checks_09), top_channels_01, top_channels_02, top_channels_03 | missed after three attempts |
 | static IR drop per rail | at most 3% (1.0% each partition, 2.0% top) | each level within its share (stage 0.96%, hub 0.51%, top 1.71%); summed over the levels 2.67% VDD, 2.14% VSS | signoff_stage_11, signoff_hub_13, signoff_top_12, own `ir_sum.sh` (own_checks_09) | met |
 | clock balance across levels | each boundary's offset within its hold budget less 5 ps (plan, "Clocking") | 52 of 52 boundaries, tightest budget 14.7 ps (top into S2, receiver 23.1 ps earlier, 37.7 ps of hold slack); spread of mean `clk` arrivals 24.9 ps (SS) and 29.7 ps (FF), reported only | own `clock_tree.sh` (own_checks_09) | met |
 | scan chains | at most 300 flops, one domain | all 157 chains of the routed assembly (41,551 flops) shifted through in simulation; longest 279 | own `scan_shift.sh` (own_checks_09), `make views` chain table | met |
@@ -144,8 +144,11 @@ What is open:
   changed plan showed that the stage's second pin sets need 1,372 muxes and
   726 port buffers, which widen the box past the outline goal (design review
   R17), and that one set lands beside and under the stage's SRAMs (R18). A
-  version that adds a second pin shape of the same port inside the stage,
-  without logic, has not been tried.
+  second pin shape of the same port, without logic, was probed on the
+  stage's database: the router joins a net to only one shape of a port, so
+  the flow would have to draw 2,098 joins across the stage, about 88% of the
+  free M5 at its bottom edge by estimate (top_channels_03). It was not
+  adopted.
 - The segment is 168,148 cells after synthesis against the planned 126,000,
   with `SALU_COUNT` at its lowest accepted value, so 14 SRAM macros instead of
   22. The hub alone is about 38,000 cells against 18,000.
