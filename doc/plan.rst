@@ -543,19 +543,30 @@ than the sender's. That is how much later the receiver could be clocked before
 hold fails there. ``scripts/clock_tree.sh`` holds each boundary's offset to its
 budget less 5 ps, which keeps 5 ps of hold slack at every boundary for the
 next build's differences, and reports the spread and the feeds without a
-limit. In flat_timing_05 the tightest budgets are at FF:
+limit. In the own checks of release 1.1 (own_checks_09, run
+release_signoff_03) the budgets at FF are these, tightest first, and shift
+mode gives the same figures:
 
 ==============================  ====================  ===========  ==========
 boundary (func, FF)             receiver later by     hold slack   budget
 ==============================  ====================  ===========  ==========
-top reset pipeline to S1, S2    -11.8, -23.0 ps       31.0, 42.3   19.1, 19.3
-top reset pipeline to S0        -17.6 ps              40.3 ps      22.6 ps
-S1 to S2, forward PHV           -11.2 ps              38.6 ps      27.5 ps
-S0 to S1, forward PHV           +5.8 ps               23.9 ps      29.7 ps
-S3 to hub, stale input          -8.7 ps               49.6 ps      40.8 ps
-S2 to S3, forward PHV           +21.3 ps              67.4 ps      88.8 ps
-ring hops S3 to S0              -21.3 to +11.2 ps     107.8 ps up  119 ps up
+top to S2 (reset pipeline)      -23.1 ps              37.7 ps      14.7 ps
+S1 to S2, forward PHV           +0.7 ps               23.0 ps      23.7 ps
+top to S1 (reset pipeline)      -23.7 ps              48.1 ps      24.4 ps
+top to S0 (reset pipeline,      -30.1 ps              55.8 ps      25.7 ps
+entry station)
+S0 to S1, forward PHV           +6.3 ps               19.8 ps      26.1 ps
+S3 to hub, stale input          -15.2 ps              56.7 ps      41.5 ps
+top to S3 (reset pipeline)      -0.3 ps               49.0 ps      48.7 ps
+top to hub                      -15.5 ps              67.1 ps      51.6 ps
+hub to top (``cfg_clk``)        +13.0 ps              52.7 ps      65.6 ps
+S2 to S3, forward PHV           +22.8 ps              68.5 ps      91.3 ps
+ring hops S3 to S0              -22.8 to -0.7 ps      129.3 ps up  128.6 ps up
 ==============================  ====================  ===========  ==========
+
+The mean ``clk`` arrivals of the levels spread 24.9 ps at SS and 29.7 ps at
+FF in that run, and each partition's feed from the top is 148 to 223 ps long
+at FF.
 
 Skew inside a level has no limit of its own, because its slack at sign-off
 covers it.
