@@ -819,7 +819,7 @@ def queue_threshold(case):
     train passes in each loop. A configuration bubble takes a link slot ahead of the replays, so one stale packet
     is queued, and the enqueues of the stream that follows keep the single-port queue from draining until credits
     are withheld."""
-    begin(case, 150000)
+    begin(case, 700000)
     case.write(0, BANK_MODE, 0b1)
     rows = nop_rows()
     rows[(0, 1)] = row(counter(0, 1, word=2, new=False, reserve=True, remote_write=True))
@@ -873,11 +873,48 @@ def queue_threshold(case):
         case.line(f"wait_sent {first + 8}")
         case.write(NODE_HUB, MEM_WRITE, (3 << 8) | SPARE_ROW)
         case.drain(100000, reopen=False)
+    reused |= train_riders(case, 64)
     reused |= retried_bubbles(case, (56, 58, 60, 62, 64))
     reused |= retried_bubbles(case, (56, 58, 60, 62, 64), held=True)
     case.status_checks()
     case.finish()
     case.check_private(allowed=reused)
+
+
+def train_riders(case, rounds):
+    """A train of one flow at line rate on one SHARED counter of stage 0 keeps the entry held and the queue busy, as
+    at the start of this run. Inside the train a pair of another flow follows: a packet that reads the same counter,
+    and a rider that reads nothing. The rider can go stale only behind its own flow, in the stages' flow filter or
+    in the hub's order check. Once the reader has been replayed and gone stale again, it is queued behind the rider,
+    and the train's enqueues keep the rider from being read for longer than a filter entry lives, so only the order
+    check keeps the pair in order. Each round moves the queue's write position, so that the reader waits in many
+    rows. The reader's row reads the counter without writing the PHV, so no output depends on its place among the
+    train's updates. Returns the entries used."""
+    peek_row = 5
+    case.program_rows({(0, peek_row): row((0, alu_slice(READ)))}, init_banks=False)
+    used = set()
+    for round_number in range(rounds):
+        taken = {index for _, _, index in used}
+        train = case.new_flow(f"rider_train{round_number}", private=False,
+                              accept=lambda key: case.index(key, 0, 0) not in taken)
+        entry = case.index(train.key, 0, 0)
+        used.add((0, 0, entry))
+        pair = case.new_flow(f"pair{round_number}", equal=(train, [(0, 0)]), private=False)
+        case.program_entry(0, 0, entry, 0xB00 + round_number)
+        case.open_segment()
+        first = len(case.records)
+        case.send(train, (1, NOP, NOP, NOP), gap=QUIET, latency=FIXED)
+        for number in range(1, 60 + round_number):
+            if number == 18 + round_number % 2:
+                case.send(pair, (peek_row, NOP, NOP, NOP), latency=REPLAYED)
+                case.send(pair, NOP, latency=ANY)
+            case.send(train, (1, NOP, NOP, NOP), latency=REPLAYED)
+
+        # The bubble queues one replay, and the stream behind it keeps the queue filling
+        case.line(f"wait_sent {first + 8}")
+        case.write(NODE_HUB, MEM_WRITE, (3 << 8) | SPARE_ROW)
+        case.drain(100000, reopen=False)
+    return used
 
 
 def retried_bubbles(case, leads, held=False):
