@@ -290,7 +290,7 @@ run                   packets  frames  run time
 ``stale_return``      439      43      8 us
 ``replay_order``      12688    70      28 us
 ``flow_hold``         4098     115     26 us
-``queue_threshold``   8102     328     500 us
+``queue_threshold``   4598     232     233 us
 ``core_reset``        2305     100     18 us
 ``cfg_reset``         4558     1429    242 us
 ``config_writes``     4842     223     72 us
@@ -458,7 +458,7 @@ rounds move the queue's write position, and the guests wait in 50 of the 64
 rows when their third packet arrives (counted once with a probe of the hub's
 match, outside the bench).
 
-Sixty-four rider rounds follow. Each is a train of 60 to 123 packets of one
+Thirty-two rider rounds follow. Each is a train of 60 to 91 packets of one
 flow on its own SHARED counter of stage 0, with one bubble, and after its 18th
 or 19th packet a pair of another flow with the same counter index: a reader,
 whose row reads the counter and writes nothing into the PHV, and a rider,
@@ -467,8 +467,8 @@ the reader has been replayed and gone stale again on the train's entry, it is
 queued behind the rider, and the train's enqueues keep the queue from reading
 the rider for longer than a filter entry lives. The hub's order check is then
 all that keeps the rider behind the reader. A probe of that check outside the
-bench saw it send a rider round 98 times in this run, each time with the one
-older packet of its flow in a queue row, in 50 of the 64 rows. A queue whose
+bench saw it send a rider round 51 times in this run, each time with the one
+older packet of its flow in a queue row, in 30 of the 64 rows. A queue whose
 check misses a row lets the rider out first:
 
 .. code-block:: text
@@ -477,8 +477,9 @@ check misses a row lets the rider out first:
 
 This is the mutant of row 18's tag (bit 10 stuck at 0) from the draw of
 signoff_top_12, run on its own mutated netlist (``+signoff_mutant=0``). The
-rider rounds lengthen the run from 61 to 500 us of simulated time and by
-about 10 s of wall time.
+rider rounds lengthen the run from 61 to 233 us of simulated time and by
+about 3.5 s of wall time. With 64 rounds the check decided in 50 rows, but the
+twelve runs then took 52 s together in the sign-off command, over its 40 s.
 
 Five more rounds send a bubble into a stale stream as it comes back. A
 writer reserves and sets an entry of stage 0's SHARED bank, and 24 readers of

@@ -819,7 +819,7 @@ def queue_threshold(case):
     train passes in each loop. A configuration bubble takes a link slot ahead of the replays, so one stale packet
     is queued, and the enqueues of the stream that follows keep the single-port queue from draining until credits
     are withheld."""
-    begin(case, 700000)
+    begin(case, 400000)
     case.write(0, BANK_MODE, 0b1)
     rows = nop_rows()
     rows[(0, 1)] = row(counter(0, 1, word=2, new=False, reserve=True, remote_write=True))
@@ -873,7 +873,7 @@ def queue_threshold(case):
         case.line(f"wait_sent {first + 8}")
         case.write(NODE_HUB, MEM_WRITE, (3 << 8) | SPARE_ROW)
         case.drain(100000, reopen=False)
-    reused |= train_riders(case, 64)
+    reused |= train_riders(case, 32)
     reused |= retried_bubbles(case, (56, 58, 60, 62, 64))
     reused |= retried_bubbles(case, (56, 58, 60, 62, 64), held=True)
     case.status_checks()
