@@ -279,8 +279,10 @@ place-and-route runs), inside the 40 s allowed. ``cfg_reset`` and
 the segment idle. The two parts for the configuration mark at the end of
 ``cfg_reset`` and ``config_writes`` add 6 and 5 us of simulated time and
 about 0.2 s of wall time, and the retried bubbles at the end of
-``queue_threshold`` add 6 us and about 0.2 s. The twelve runs have not been
-timed again in the sign-off command since. The run time is simulated time.
+``queue_threshold`` add 6 us and about 0.2 s. With the rider rounds of
+``queue_threshold`` the twelve runs took 25 s of wall time together in
+bench_top_15 (queue_threshold 10.2 s of it, while eight runs shared the
+machine). The run time is simulated time.
 
 ====================  =======  ======  ========
 run                   packets  frames  run time
@@ -912,6 +914,9 @@ tag stuck at 0 in the replay order check       check with row 18 holding the onl
                                                waits in row 18.
 =============================================  =================================
 
+The rider rounds of ``queue_threshold``, added after these draws, now catch
+the third (see "Draws of release 1.1" below).
+
 The hub's own configuration (``signoff run signoff/mau_hub.toml --only
 mutants``) draws its mutants from the hub's RTL alone and runs the same twelve
 runs. The ``MEM_WRITE`` reads of ``cfg_reset`` and ``config_writes``, the
@@ -1111,7 +1116,12 @@ Draws of release 1.1
 
 The sign-off runs of release_signoff_03 (commit bbf7645) drew again on every
 level. Each survivor is one of those above, except a new one in the
-configuration mark of the top's draw.
+configuration mark of the top's draw. The rider rounds of
+``queue_threshold`` were then added for the survivor in queue row 18, and
+the bench, gate-level and mutant checks were run again on every level on the
+same build (bench_stage_15, bench_hub_15, bench_top_15). The top's draw is
+the same, and it now catches that mutant in ``queue_threshold``, 29 of 30 and
+18 of 20.
 
 =========  ================  ==========  ==============  ====================================
 level      run               all (26)    control (14)    survivors
@@ -1122,6 +1132,7 @@ hub        signoff_hub_13    27 of 30    20 of 20        the three hub mutants a
 top        signoff_top_12    28 of 30    18 of 20        stage 3's HOLD mark, ``pending`` of
                                                          stage 0's bridge, queue row 18's
                                                          tag bit 10, stage 3's mark lapse
+top        bench_top_15      29 of 30    18 of 20        as above but queue row 18
 =========  ================  ==========  ==============  ====================================
 
 =============================================  =================================
