@@ -309,6 +309,11 @@ op     name      meaning
 0xB    ERROR     response: no register at this address, nothing was done
 =====  ========  ==============================================================
 
+A register write lands on one ``clk`` edge after the request's last byte and
+before its response leaves the node, and the interface does not fix which
+edge. A status event that falls in that span may therefore be kept or
+cleared by a write-1-to-clear of its bit.
+
 Stage registers (nodes 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

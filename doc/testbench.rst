@@ -1171,5 +1171,5 @@ for several loops, so its bubble is cut while it is still turned away. The
 edges, until the acknowledge rises, so a ``STATUS`` clear acts as if it
 landed up to two edges later. That differs only for a status event between
 the first and the last of those edges, and the interface leaves the edge on
-which a register write lands open until its acknowledge, so either result
-is allowed there.
+which a register write lands open until its response (interface,
+"Configuration ring"), so either result is allowed there.
