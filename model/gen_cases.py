@@ -887,9 +887,10 @@ def train_riders(case, rounds):
     and a rider that reads nothing. The rider can go stale only behind its own flow, in the stages' flow filter or
     in the hub's order check. Once the reader has been replayed and gone stale again, it is queued behind the rider,
     and the train's enqueues keep the rider from being read for longer than a filter entry lives, so only the order
-    check keeps the pair in order. Each round moves the queue's write position, so that the reader waits in many
-    rows. The reader's row reads the counter without writing the PHV, so no output depends on its place among the
-    train's updates. Returns the entries used."""
+    check keeps the pair in order. The pair is sent twice in each round, the second time at a place that moves from
+    round to round, and each round moves the queue's write position, so that the reader waits in every row. The
+    reader's row reads the counter without writing the PHV, so no output depends on its place among the train's
+    updates. Returns the entries used."""
     peek_row = 5
     case.program_rows({(0, peek_row): row((0, alu_slice(READ)))}, init_banks=False)
     used = set()
@@ -904,8 +905,9 @@ def train_riders(case, rounds):
         case.open_segment()
         first = len(case.records)
         case.send(train, (1, NOP, NOP, NOP), gap=QUIET, latency=FIXED)
+        spots = (19, 30 + round_number % 7)
         for number in range(1, 60 + round_number):
-            if number == 18 + round_number % 2:
+            if number in spots:
                 case.send(pair, (peek_row, NOP, NOP, NOP), latency=REPLAYED)
                 case.send(pair, NOP, latency=ANY)
             case.send(train, (1, NOP, NOP, NOP), latency=REPLAYED)
