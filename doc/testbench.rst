@@ -282,7 +282,9 @@ about 0.2 s of wall time, and the retried bubbles at the end of
 ``queue_threshold`` add 6 us and about 0.2 s. With the rider rounds of
 ``queue_threshold`` the twelve runs took 25 s of wall time together in
 bench_top_15 (queue_threshold 10.2 s of it, while eight runs shared the
-machine). The run time is simulated time.
+machine). With its second rider pair they took 36 s in bench_top_16, with
+all 15 cores busy (queue_threshold 17.3 s of it), and ``queue_threshold``
+alone takes about 5 s on an idle machine. The run time is simulated time.
 
 ====================  =======  ======  ========
 run                   packets  frames  run time
@@ -292,7 +294,7 @@ run                   packets  frames  run time
 ``stale_return``      439      43      8 us
 ``replay_order``      12688    70      28 us
 ``flow_hold``         4098     115     26 us
-``queue_threshold``   4598     232     233 us
+``queue_threshold``   4662     232     233 us
 ``core_reset``        2305     100     18 us
 ``cfg_reset``         4558     1429    242 us
 ``config_writes``     4842     223     72 us
@@ -461,17 +463,19 @@ rows when their third packet arrives (counted once with a probe of the hub's
 match, outside the bench).
 
 Thirty-two rider rounds follow. Each is a train of 60 to 91 packets of one
-flow on its own SHARED counter of stage 0, with one bubble, and after its 18th
-or 19th packet a pair of another flow with the same counter index: a reader,
-whose row reads the counter and writes nothing into the PHV, and a rider,
-which reads nothing. The rider can go stale only behind its own flow. Once
+flow on its own SHARED counter of stage 0, with one bubble, and twice in it a
+pair of another flow with the same counter index: a reader, whose row reads
+the counter and writes nothing into the PHV, and a rider, which reads
+nothing. The first pair follows the train's 19th packet and the second one
+its 30th to 36th, a place that moves by one in each round. The rider can go stale only behind its own flow. Once
 the reader has been replayed and gone stale again on the train's entry, it is
 queued behind the rider, and the train's enqueues keep the queue from reading
 the rider for longer than a filter entry lives. The hub's order check is then
 all that keeps the rider behind the reader. A probe of that check outside the
-bench saw it send a rider round 51 times in this run, each time with the one
-older packet of its flow in a queue row, in 30 of the 64 rows. A queue whose
-check misses a row lets the rider out first:
+bench saw it send a rider round 183 times in this run, each time with the one
+older packet of its flow in a queue row, in every one of the 64 rows (at
+least once in each, in 11 rows only once). A queue whose check misses a row
+lets the rider out first:
 
 .. code-block:: text
 
@@ -480,8 +484,12 @@ check misses a row lets the rider out first:
 This is the mutant of row 18's tag (bit 10 stuck at 0) from the draw of
 signoff_top_12, run on its own mutated netlist (``+signoff_mutant=0``). The
 rider rounds lengthen the run from 61 to 233 us of simulated time and by
-about 3.5 s of wall time. With 64 rounds the check decided in 50 rows, but the
-twelve runs then took 52 s together in the sign-off command, over its 40 s.
+about 3.5 s of wall time. With 64 rounds of one pair each, the check decided
+in 50 rows, but the twelve runs then took 52 s together in the sign-off
+command, over its 40 s. With one pair a round after the 18th or 19th packet,
+the check decided 51 times in 30 rows, because only the rounds with the pair
+after the 19th packet reached it and pairs of rounds shared their rows. The
+second pair adds 64 packets and no simulated time.
 
 Five more rounds send a bubble into a stale stream as it comes back. A
 writer reserves and sets an entry of stage 0's SHARED bank, and 24 readers of
@@ -1121,7 +1129,9 @@ configuration mark of the top's draw. The rider rounds of
 the bench, gate-level and mutant checks were run again on every level on the
 same build (bench_stage_15, bench_hub_15, bench_top_15). The top's draw is
 the same, and it now catches that mutant in ``queue_threshold``, 29 of 30 and
-18 of 20.
+18 of 20. The second rider pair of each round (commit cf007ed) was run the same
+way (bench_stage_16, bench_hub_16, bench_top_16), with the same draws and
+the same survivors on every level.
 
 =========  ================  ==========  ==============  ====================================
 level      run               all (26)    control (14)    survivors
@@ -1133,6 +1143,7 @@ top        signoff_top_12    28 of 30    18 of 20        stage 3's HOLD mark, ``
                                                          stage 0's bridge, queue row 18's
                                                          tag bit 10, stage 3's mark lapse
 top        bench_top_15      29 of 30    18 of 20        as above but queue row 18
+top        bench_top_16      29 of 30    18 of 20        as bench_top_15
 =========  ================  ==========  ==============  ====================================
 
 =============================================  =================================
