@@ -294,7 +294,7 @@ run                   packets  frames  run time
 ``stale_return``      439      43      8 us
 ``replay_order``      12688    70      28 us
 ``flow_hold``         4098     115     26 us
-``queue_threshold``   4662     232     233 us
+``queue_threshold``   5755     250     271 us
 ``core_reset``        2305     100     18 us
 ``cfg_reset``         4558     1429    242 us
 ``config_writes``     4842     223     72 us
@@ -452,34 +452,41 @@ queue. The hub's queue count is read three times after each bubble. The run
 checks that the count reaches 64 - 27 - 2 x 6 = 25 and that the parser has
 waited at least 8 cycles for a credit.
 
-Twelve shorter rounds follow, each with a train of 25 to 58 packets and one
-bubble, so the queue holds packets while its stale stream is dense. Twelve
-guest flows per round each reserve an entry of their own and read it in the
-next packet, which goes stale and waits in the queue. A third packet of the
-guest's flow enters at least 28 to 67 cycles after the read, beyond the flow
-filters, so only the hub's match against the queue rows keeps it behind. The
-rounds move the queue's write position, and the guests wait in 50 of the 64
-rows when their third packet arrives (counted once with a probe of the hub's
-match, outside the bench).
+Fourteen shorter rounds follow, each with a train of 25 to 64 packets and
+one bubble, so the queue holds packets while its stale stream is dense.
+Twenty-four guest flows per round each reserve an entry of their own and read
+it in the next packet, which goes stale and waits in the queue. A third
+packet of the guest's flow enters at least 28 to 67 cycles after the read,
+beyond the flow filters, so only the hub's match against the queue rows keeps
+it behind. The queue takes its rows from a free list, so the row of each
+guest is set by the traffic before it. A probe of the hub's match outside the
+bench saw a third packet held by exactly one queue row 195 times, in every
+one of the 64 rows (in 11 rows only once). With twelve rounds of twelve
+guests it saw 91 such holds in 50 rows, and a hub whose row 1 never matched
+passed all twelve runs. With the present rounds that hub fails:
 
-Thirty-two rider rounds follow. Each is a train of 60 to 91 packets of one
+.. code-block:: text
+
+   BENCH FAIL queue_threshold: edge 33202: flow 0a8a sent packet 910 out of order, packet 909 is still due
+
+Thirty-six rider rounds follow. Each is a train of 60 to 95 packets of one
 flow on its own SHARED counter of stage 0, with one bubble, and twice in it a
 pair of another flow with the same counter index: a reader, whose row reads
 the counter and writes nothing into the PHV, and a rider, which reads
 nothing. The first pair follows the train's 19th packet and the second one
-its 30th to 36th, a place that moves by one in each round. The rider can go stale only behind its own flow. Once
+its 30th to 36th, a place that moves by one in each round. The rider can go
+stale only behind its own flow. Once
 the reader has been replayed and gone stale again on the train's entry, it is
 queued behind the rider, and the train's enqueues keep the queue from reading
 the rider for longer than a filter entry lives. The hub's order check is then
 all that keeps the rider behind the reader. A probe of that check outside the
-bench saw it send a rider round 183 times in this run, each time with the one
-older packet of its flow in a queue row, in every one of the 64 rows (at
-least once in each, in 11 rows only once). A queue whose check misses a row
-lets the rider out first:
+bench saw it send a rider round 203 times in this run, each time with the one
+older packet of its flow in a queue row, in every one of the 64 rows (in 9
+rows only once). A queue whose check misses a row lets the rider out first:
 
 .. code-block:: text
 
-   BENCH FAIL queue_threshold: edge 53932: flow b75a sent packet 1225 out of order, packet 1224 is still due
+   BENCH FAIL queue_threshold: edge 225519: flow de0c sent packet 4330 out of order, packet 4315 is still due
 
 This is the mutant of row 18's tag (bit 10 stuck at 0) from the draw of
 signoff_top_12, run on its own mutated netlist (``+signoff_mutant=0``). The
@@ -489,7 +496,9 @@ in 50 rows, but the twelve runs then took 52 s together in the sign-off
 command, over its 40 s. With one pair a round after the 18th or 19th packet,
 the check decided 51 times in 30 rows, because only the rounds with the pair
 after the 19th packet reached it and pairs of rounds shared their rows. The
-second pair adds 64 packets and no simulated time.
+second pair added 64 packets and no simulated time. The guest and rider
+rounds were then raised to their present counts, which take the run from 233
+to 271 us.
 
 Five more rounds send a bubble into a stale stream as it comes back. A
 writer reserves and sets an entry of stage 0's SHARED bank, and 24 readers of

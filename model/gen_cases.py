@@ -847,13 +847,13 @@ def queue_threshold(case):
     # queue behind a shorter train, and a later packet of the guest's flow enters while it waits. The rounds move the
     # queue's write position, so that the guests wait in many rows.
     reused = set()
-    for round_number in range(12):
+    for round_number in range(14):
         train = case.new_flow(f"train{round_number + 2}", private=False,
                               accept=lambda key: case.index(key, 0, 0) != case.index(flow.key, 0, 0))
         taken = {case.index(train.key, 0, 0), case.index(flow.key, 0, 0)}
         case.program_entry(0, 0, case.index(train.key, 0, 0), 0x700 + round_number)
         guests = []
-        for number in range(12):
+        for number in range(24):
             guest = case.new_flow(f"guest{round_number}.{number}", private=False,
                                   accept=lambda key: case.index(key, 0, 0) not in taken)
             taken.add(case.index(guest.key, 0, 0))
@@ -873,7 +873,7 @@ def queue_threshold(case):
         case.line(f"wait_sent {first + 8}")
         case.write(NODE_HUB, MEM_WRITE, (3 << 8) | SPARE_ROW)
         case.drain(100000, reopen=False)
-    reused |= train_riders(case, 32)
+    reused |= train_riders(case, 36)
     reused |= retried_bubbles(case, (56, 58, 60, 62, 64))
     reused |= retried_bubbles(case, (56, 58, 60, 62, 64), held=True)
     case.status_checks()
