@@ -1140,7 +1140,9 @@ same build (bench_stage_15, bench_hub_15, bench_top_15). The top's draw is
 the same, and it now catches that mutant in ``queue_threshold``, 29 of 30 and
 18 of 20. The second rider pair of each round (commit cf007ed) was run the same
 way (bench_stage_16, bench_hub_16, bench_top_16), with the same draws and
-the same survivors on every level.
+the same survivors on every level. The guest and rider rounds raised in commit 90ce9b7
+were run the same way (bench_stage_17, bench_hub_17, bench_top_17), again
+with the same draws and survivors.
 
 =========  ================  ==========  ==============  ====================================
 level      run               all (26)    control (14)    survivors
@@ -1153,6 +1155,7 @@ top        signoff_top_12    28 of 30    18 of 20        stage 3's HOLD mark, ``
                                                          tag bit 10, stage 3's mark lapse
 top        bench_top_15      29 of 30    18 of 20        as above but queue row 18
 top        bench_top_16      29 of 30    18 of 20        as bench_top_15
+top        bench_top_17      29 of 30    18 of 20        as bench_top_15
 =========  ================  ==========  ==============  ====================================
 
 =============================================  =================================
