@@ -300,7 +300,7 @@ run                   packets  frames  run time
 ``config_writes``     4842     223     72 us
 ``local_interleave``  1155     917     155 us
 ``remote_stale``      320      65      12 us
-``consistency``       1843     268     53 us
+``consistency``       7347     824     167 us
 ====================  =======  ======  ========
 
 The interface sets a minimum reset pulse of 2 ``clk`` cycles for ``rst_n``
@@ -864,7 +864,7 @@ Directed cases at the edges of the state consistency rules:
 
 After the full held tables, and again at the end, one packet for every index
 reads it in every bank of every stage (all SHARED by then) and must leave
-after 30 cycles, so no hold or mark may be left in any held table. Two more
+after 30 cycles, so no hold or mark may be left in any held table. Three more
 parts follow between these checks:
 
 * stage 3's windows set above the planned 4 edges, 5 to 12 in turn for each
@@ -879,7 +879,24 @@ parts follow between these checks:
   reader takes the lowest free entry and both count on it. Their replays come
   back at 4e + 28 and 4e + 30, and a fourth flow's reader at 4e + 29, one slot
   behind the first replay, still finds the entry held by the second reader
-  and must be replayed.
+  and must be replayed;
+* every bank of every stage with its window at 31, and for each bank a
+  writer followed by a reader of another flow at every distance from 1 to 32
+  slots. Each distance up to 31 meets the writer's reservation in another
+  position of the window's shift register, so the compare of every position
+  in every bank sees a matching reader, which must be replayed. The reader
+  32 slots behind must leave after 30 cycles and show the write.
+
+A probe of the windows outside the bench counted, over all twelve runs, the
+positions (0 to 29) whose compare saw a live reservation of the index being
+looked up. Before the last part it saw 105 of the 240 in the eight banks,
+and positions 24, 25, 26 and 28 in none. With it, all 240. A window whose
+position 26 never matches passed all twelve runs before that part and now
+fails:
+
+.. code-block:: text
+
+   BENCH FAIL consistency: packet 2256 left after 30 cycles, so it was not replayed, but the case makes it stale
 
 The run passes when every output and latency class matches.
 

@@ -1574,7 +1574,7 @@ def remote_stale(case):
 def consistency(case):
     """Directed cases: reads on a window's last edge, a packet stale in its own stage, flow order, several stale
     readers, two reserve bits, and a held reservation whose replay has nothing to write."""
-    begin(case, 60000)
+    begin(case, 250000)
     case.write(0, BANK_MODE, 0b11)
     case.write(3, BANK_MODE, 0b01)
     rows = nop_rows()
@@ -1699,6 +1699,7 @@ def consistency(case):
     idle_tables(case, 28)
     allowed |= window_sizes(case, 20)
     allowed |= held_release(case, 24)
+    allowed |= window_positions(case, 40)
     idle_tables(case, 28)
     case.status_checks()
     case.finish()
@@ -1964,6 +1965,57 @@ def window_sizes(case, first_row):
             case.drain(3000, reopen=False)
     for bank in BANKS:
         case.write(3, WINDOW_BASE + bank, PLANNED_WINDOW[3])
+    return shared
+
+
+def window_positions(case, first_row):
+    """Every bank of every stage with its window at 31, and a reader at each distance from 1 to 32 slots behind a
+    writer of the same entry. Each distance ends its reservation in another position of the window, so every
+    position's compare in every bank sees a reader, and the reader 32 slots behind is not stale and sees the write.
+    Returns the entries that writers and readers share."""
+    window = WINDOW_MAX - 1
+    write_rows = {bank: first_row + bank for bank in BANKS}
+    read_rows = {bank: first_row + BANK_COUNT + bank for bank in BANKS}
+    rows = {}
+    for stage in range(STAGE_COUNT):
+        case.write(stage, BANK_MODE, (1 << BANK_COUNT) - 1)
+        for bank in BANKS:
+            case.write(stage, WINDOW_BASE + bank, window)
+            rows[(stage, write_rows[bank])] = row(counter(bank, 1 + bank, word=2, new=False, reserve=True,
+                                                          remote_write=True))
+            rows[(stage, read_rows[bank])] = row((bank, alu_slice(READ, phv_word=4, phv_new=False)))
+    case.program_rows(rows, init_banks=False)
+    fillers = [case.new_flow(f"wp{n}", private=False) for n in range(8)]
+    shared = set()
+    for stage in range(STAGE_COUNT):
+        for bank in BANKS:
+            def rows_at(number):
+                return tuple(number if s == stage else NOP for s in range(STAGE_COUNT))
+
+            taken = set()
+            pairs = []
+            for distance in range(1, window + 2):
+                writer = new_entry_flow(case, f"wp{stage}.{bank}.{distance}", stage, bank, taken)
+                reader = case.new_flow(f"wp{stage}.{bank}.{distance}r", equal=(writer, [(stage, bank)]),
+                                       private=False)
+                index = case.index(writer.key, stage, bank)
+                shared.add((stage, bank, index))
+                case.program_entry(stage, bank, index, 0x1000 * (stage + 1) + 0x100 * bank + distance)
+                pairs.append((distance, REPLAYED if distance <= window else FIXED, writer, reader))
+            case.open_segment()
+
+            # The next writer comes after the stale reader's replay, which would delay a new packet by a cycle
+            for distance, latency, writer, reader in pairs:
+                case.send(writer, rows_at(write_rows[bank]), gap=2 * LOOP_REGISTERS, latency=FIXED)
+                for _ in range(distance - 1):
+                    case.send(case.rng.choice(fillers), NOP, strict=True, latency=FIXED)
+                case.send(reader, rows_at(read_rows[bank]), strict=True, latency=latency)
+                for _ in range(4):
+                    case.send(case.rng.choice(fillers), NOP, strict=True, latency=FIXED)
+            case.drain(3000, reopen=False)
+    for stage in range(STAGE_COUNT):
+        for bank in BANKS:
+            case.write(stage, WINDOW_BASE + bank, PLANNED_WINDOW[stage])
     return shared
 
 
