@@ -284,7 +284,10 @@ about 0.2 s of wall time, and the retried bubbles at the end of
 bench_top_15 (queue_threshold 10.2 s of it, while eight runs shared the
 machine). With its second rider pair they took 36 s in bench_top_16, with
 all 15 cores busy (queue_threshold 17.3 s of it), and ``queue_threshold``
-alone takes about 5 s on an idle machine. The run time is simulated time.
+alone takes about 5 s on an idle machine. With the raised guest and rider
+rounds and the window positions of ``consistency`` (commit 6b509e6 and the
+next), a bench-only run of the top took 34 s for the twelve runs, again with
+every core busy (queue_threshold 16.6 s, consistency 3.1 s). The run time is simulated time.
 
 ====================  =======  ======  ========
 run                   packets  frames  run time
@@ -300,7 +303,7 @@ run                   packets  frames  run time
 ``config_writes``     4842     223     72 us
 ``local_interleave``  1155     917     155 us
 ``remote_stale``      320      65      12 us
-``consistency``       7347     824     167 us
+``consistency``       7347     312     79 us
 ====================  =======  ======  ========
 
 The interface sets a minimum reset pulse of 2 ``clk`` cycles for ``rst_n``
@@ -881,8 +884,8 @@ parts follow between these checks:
   behind the first replay, still finds the entry held by the second reader
   and must be replayed;
 * every bank of every stage with its window at 31, and for each bank a
-  writer followed by a reader of another flow at every distance from 1 to 32
-  slots. Each distance up to 31 meets the writer's reservation in another
+  writer that sets an entry from its PHV, followed by a reader of another
+  flow at every distance from 1 to 32 slots. Each distance up to 31 meets the writer's reservation in another
   position of the window's shift register, so the compare of every position
   in every bank sees a matching reader, which must be replayed. The reader
   32 slots behind must leave after 30 cycles and show the write.

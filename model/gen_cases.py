@@ -1574,7 +1574,7 @@ def remote_stale(case):
 def consistency(case):
     """Directed cases: reads on a window's last edge, a packet stale in its own stage, flow order, several stale
     readers, two reserve bits, and a held reservation whose replay has nothing to write."""
-    begin(case, 250000)
+    begin(case, 150000)
     case.write(0, BANK_MODE, 0b11)
     case.write(3, BANK_MODE, 0b01)
     rows = nop_rows()
@@ -1970,7 +1970,7 @@ def window_sizes(case, first_row):
 
 def window_positions(case, first_row):
     """Every bank of every stage with its window at 31, and a reader at each distance from 1 to 32 slots behind a
-    writer of the same entry. Each distance ends its reservation in another position of the window, so every
+    writer that sets the same entry from its PHV. Each distance ends its reservation in another position of the window, so every
     position's compare in every bank sees a reader, and the reader 32 slots behind is not stale and sees the write.
     Returns the entries that writers and readers share."""
     window = WINDOW_MAX - 1
@@ -1981,8 +1981,7 @@ def window_positions(case, first_row):
         case.write(stage, BANK_MODE, (1 << BANK_COUNT) - 1)
         for bank in BANKS:
             case.write(stage, WINDOW_BASE + bank, window)
-            rows[(stage, write_rows[bank])] = row(counter(bank, 1 + bank, word=2, new=False, reserve=True,
-                                                          remote_write=True))
+            rows[(stage, write_rows[bank])] = row((bank, alu_slice(SET, operand_word=3, reserve=True, remote_write=True)))
             rows[(stage, read_rows[bank])] = row((bank, alu_slice(READ, phv_word=4, phv_new=False)))
     case.program_rows(rows, init_banks=False)
     fillers = [case.new_flow(f"wp{n}", private=False) for n in range(8)]
@@ -2000,7 +1999,6 @@ def window_positions(case, first_row):
                                        private=False)
                 index = case.index(writer.key, stage, bank)
                 shared.add((stage, bank, index))
-                case.program_entry(stage, bank, index, 0x1000 * (stage + 1) + 0x100 * bank + distance)
                 pairs.append((distance, REPLAYED if distance <= window else FIXED, writer, reader))
             case.open_segment()
 
