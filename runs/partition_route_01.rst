@@ -1,5 +1,5 @@
 partition_route_01: detailed route, extraction and GDS of both partitions
-========================================================================
+=========================================================================
 
 Both partitions went from their global-route checkpoints
 (partition_groute_02) through ``flow/route.tcl`` (detailed route on M2 to

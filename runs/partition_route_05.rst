@@ -1,5 +1,5 @@
 partition_route_05: SRAM clock leaves, hub slew margin, boundary hold budgets
-===========================================================================
+=============================================================================
 
 Both partitions were rebuilt by ``make gds-mau_stage abstract-mau_stage`` and
 ``make gds-mau_hub abstract-mau_hub`` (7 and 6 threads) from the RTL with the
@@ -37,20 +37,20 @@ The hub's global route then overflowed 162 times, over the repair limit, with
 Results
 -------
 
-==================================  ===============  ===============
-figure                              mau_stage        mau_hub
-==================================  ===============  ===============
-cells after synthesis               32,110           37,970
-hold buffers at the tree step       1,591            6,930
-global route overflow before/after  0 / 0            28 / 57
-setup WNS SS after groute repair    -51 ps           -145 ps
-detailed route                      0 violations     0 violations
-ECO swaps (clock, slew, hold flops) 208 (0, 18, 0)   149 (8, 37, 4)
-final setup WNS SS / FF             +5 / +30 ps      +5 / +98 ps
-final hold WNS SS / FF              +12 / +2 ps      +8 / +0 ps
-slew pins in the final report (SS)  160 (worst 548)  136
-cell area, utilization              8,176 um2, 68%   11,875 um2, 72%
-==================================  ===============  ===============
+===================================  ===============  ===============
+figure                               mau_stage        mau_hub
+===================================  ===============  ===============
+cells after synthesis                32,110           37,970
+hold buffers at the tree step        1,591            6,930
+global route overflow before/after   0 / 0            28 / 57
+setup WNS SS after groute repair     -51 ps           -145 ps
+detailed route                       0 violations     0 violations
+ECO swaps (clock, slew, hold flops)  208 (0, 18, 0)   149 (8, 37, 4)
+final setup WNS SS / FF              +5 / +30 ps      +5 / +98 ps
+final hold WNS SS / FF               +12 / +2 ps      +8 / +0 ps
+slew pins in the final report (SS)   160 (worst 548)  136
+cell area, utilization               8,176 um2, 68%   11,875 um2, 72%
+===================================  ===============  ===============
 
 The hub's congestion before (``runs/img/mau_hub_congestion_before.png``, the
 old settings rerun on partition_route_04's tree database, 86 overflows before

@@ -1,5 +1,5 @@
 partition_route_06: slew repair on the final route, wide clock leaves split
-==========================================================================
+===========================================================================
 
 Both partitions were rebuilt by make from an empty build folder, the stage
 with ``make gds-mau_stage abstract-mau_stage`` (7 threads) and the hub with

@@ -1,5 +1,5 @@
 partition_route_07: hub rebuilt from the clock tree, with a wide branch split
-==========================================================================
+=============================================================================
 
 Flat timing missed setup by 12.9 ps on ``scan_in[146]`` into the hub's queue
 head register ``u_queue.head_side[18]_reg`` (flat_timing_08). We read that

@@ -121,8 +121,10 @@ after a plain ``make model`` from 10:25 had stopped at ``message_protocol``):
 error, and ``message_protocol`` stops on its bound, the listed miss::
 
    FAIL message_protocol: The following is the error trace for the error: replay bound exceeded
-   PASS message_protocol_seven: 33174240 states, 110410159 rules fired in 182s. No detailed look was taken at why the top's feeds to the stages
-became shorter; the figures above are what the clock balance check printed.
+   PASS message_protocol_seven: 33174240 states, 110410159 rules fired in 182s.
+
+No detailed look was taken at why the top's feeds to the stages became
+shorter. The figures above are what the clock balance check printed.
 The release runs read ``signoff/pending`` of commit bbf7645, which still
 held the flat timing row. That row was taken out after this run (the flat
 timing passes), and the other three rows only name this build's runs now.

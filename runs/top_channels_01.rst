@@ -1,5 +1,5 @@
 top_channels_01: plain channels of 12 um, three attempts and the narrowest widths that route
-==========================================================================================
+============================================================================================
 
 The specification allows 12 um for a plain channel. The top came into this run
 with a corner channel of 22 um, a right corridor of 26 um and bands of 13.5 um
@@ -64,17 +64,17 @@ corridor a station channel, which may be wider. That changes the architecture
 and needs the integrator's approval, so it was not built. With one register
 each way in the corridor (forward PHV S2 to S3, ring S3 to S2):
 
-==============================================  ============  ==============
-count                                           now           with station
-==============================================  ============  ==============
-ring write, stage 3 ALU to stage 0 bank         5             6 (bound 8)
-stale return, stage 3 output to stage 0 input   4             4 (bound 11)
-L_j, edges from stage j to stage 3              18, 12, 6, 0  19, 13, 7, 0
-W(j), reservation windows                       25, 18, 11, 4 27, 20, 13, 4
-loop edges (FLOW_FILTER_DEPTH, queue reserve)   27            28
-replay read after the ring write, stage 0       2 edges       1 edge
-PHV latency through the segment                 30            31
-==============================================  ============  ==============
+=============================================  =============  =============
+count                                          now            with station
+=============================================  =============  =============
+ring write, stage 3 ALU to stage 0 bank        5              6 (bound 8)
+stale return, stage 3 output to stage 0 input  4              4 (bound 11)
+L_j, edges from stage j to stage 3             18, 12, 6, 0   19, 13, 7, 0
+W(j), reservation windows                      25, 18, 11, 4  27, 20, 13, 4
+loop edges (FLOW_FILTER_DEPTH, queue reserve)  27             28
+replay read after the ring write, stage 0      2 edges        1 edge
+PHV latency through the segment                30             31
+=============================================  =============  =============
 
 A station on the entry link in the corner channel would instead take the stale
 return to 5 cycles and the loop to 28 edges and leave W(j) as it is.
@@ -88,17 +88,17 @@ and 26 um floorplan routed without overflow, so narrower widths were tried with
 the same script and the partitions' routed views. Where the route had no
 overflow, the flow's own global-route step with repair was run too:
 
-=========================  ======  ==========  ========  =====  ===============
-corner channel / corridor  outline bands       overflow  M3     setup WNS SS,
-(um, as set)               (um)    (um)                  usage  before / after
-                                                                repair (ps)
-=========================  ======  ==========  ========  =====  ===============
-22 / 26                    561.6   13.5, 13.6  0         4.4%   -49.1 / +0.3
-16 / 19                    548.6   10.1, 10.4  0         7.9%   -200.8 / +16.3
-14 / 16                    542.2   8.6, 8.6    0         11.8%  -776.3 / -402.9
-11.5 / 14                  537.8   7.6, 7.7    127,854   2.2%   not run
-11.5 / 11.5                533.5   6.4, 6.5    153,452   3.9%   not run
-=========================  ======  ==========  ========  =====  ===============
+=========================  =======  ==========  ========  =====  ===============
+corner channel / corridor  outline  bands       overflow  M3     setup WNS SS,
+(um, as set)               (um)     (um)                  usage  before / after
+                                                                 repair (ps)
+=========================  =======  ==========  ========  =====  ===============
+22 / 26                    561.6    13.5, 13.6  0         4.4%   -49.1 / +0.3
+16 / 19                    548.6    10.1, 10.4  0         7.9%   -200.8 / +16.3
+14 / 16                    542.2    8.6, 8.6    0         11.8%  -776.3 / -402.9
+11.5 / 14                  537.8    7.6, 7.7    127,854   2.2%   not run
+11.5 / 11.5                533.5    6.4, 6.5    153,452   3.9%   not run
+=========================  =======  ==========  ========  =====  ===============
 
 At 14 and 16 um the route had no overflow but 45% more wire than at 22 and 26
 um (774,122 against 535,745 tracks of demand), and the ring from S3 up to S2

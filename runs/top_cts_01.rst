@@ -47,21 +47,21 @@ Three changes came out of the runs:
 
     clock tree: u_hub/clk setup -7.6 ps in, 175.0 ps out, +4 stages
 
-=====================================  ============  ============  ============  ============
-figure (SS unless noted)               scratch       scratch       scratch       routed views,
-                                       views, clk    views, clk    views, reset  hub moved,
-                                       above corner  by worst run  registers     16/19 um
-                                       channel                     fed           channels
-=====================================  ============  ============  ============  ============
-clk flops of the top, mean insertion   670.2 ps      559.7 ps      597.2 ps      675.0 ps
-clk flops of the top, skew             30.4 ps       23.9 ps       30.0 ps       24.6 ps
-cfg_clk flops of the top, skew         99.4 ps       58.6 ps       76.0 ps       81.0 ps
-stages from the mean, clk, SS         -3.3 to +2.7  -11.0 to -0.5 -11.1 to +1.4 -8.7 to +11.4
-hub from the mean, clk, SS             +4.1          +3.8          +3.9          +86.4
-setup WNS after repair                 not read      +43.0 ps      +107.4 ps     +76.4 ps
-hold WNS after repair, FF              not read      +6.0 ps       +6.3 ps       +6.0 ps
-hold buffers                           129           67            93            76
-=====================================  ============  ============  ============  ============
+====================================  ============  =============  =============  =============
+figure (SS unless noted)              scratch       scratch        scratch        routed views,
+                                      views, clk    views, clk     views, reset   hub moved,
+                                      above corner  by worst run   registers      16/19 um
+                                      channel                      fed            channels
+====================================  ============  =============  =============  =============
+clk flops of the top, mean insertion  670.2 ps      559.7 ps       597.2 ps       675.0 ps
+clk flops of the top, skew            30.4 ps       23.9 ps        30.0 ps        24.6 ps
+cfg_clk flops of the top, skew        99.4 ps       58.6 ps        76.0 ps        81.0 ps
+stages from the mean, clk, SS         -3.3 to +2.7  -11.0 to -0.5  -11.1 to +1.4  -8.7 to +11.4
+hub from the mean, clk, SS            +4.1          +3.8           +3.9           +86.4
+setup WNS after repair                not read      +43.0 ps       +107.4 ps      +76.4 ps
+hold WNS after repair, FF             not read      +6.0 ps        +6.3 ps        +6.0 ps
+hold buffers                          129           67             93             76
+====================================  ============  =============  =============  =============
 
 The last column is the checkpoint that went on to routing (``5_cts.clock``)::
 

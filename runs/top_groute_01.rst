@@ -30,18 +30,18 @@ the outer half of the corridor stays empty and M3 carries almost nothing
 it. We keep 22 and 26 um, and the outline grew from 559.4 x 279.7 um to
 572.4 x 286.2 um.
 
-=======================  ==============  =============  =============  =============
-channels (corner,        11.5 and 11.5   18 and 20 um   22 and 26 um   22 and 30 um
+========================  =============  ============  ==============  ============
+channels (corner,         11.5 and 11.5  18 and 20 um  22 and 26 um    22 and 30 um
 corridor)
-=======================  ==============  =============  =============  =============
-overflow M5              64,775          30,868         0 (first run), 10,728
-                                                        10,732 (last)
-overflow M6              19,760          3,625          0 / 5,715      5,464
-overflow M7              22,063          14,636         0 / 11,638     11,038
-worst setup at global    not read        -268.9 ps      +57.4 ps /     +60.4 ps
-route (views as written)                                +60.2 ps
-route guides in notch    0               0              0              0
-=======================  ==============  =============  =============  =============
+========================  =============  ============  ==============  ============
+overflow M5               64,775         30,868        0 (first run),  10,728
+                                                       10,732 (last)
+overflow M6               19,760         3,625         0 / 5,715       5,464
+overflow M7               22,063         14,636        0 / 11,638      11,038
+worst setup at global     not read       -268.9 ps     +57.4 ps /      +60.4 ps
+route (views as written)                               +60.2 ps
+route guides in notch     0              0             0               0
+========================  =============  ============  ==============  ============
 
 The first column ran on earlier, smaller partition abstracts (stage 98.9 um,
 hub 130.5 um wide), the others on the placed ones of 103.2 and 146.0 um.

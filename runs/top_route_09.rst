@@ -1,5 +1,5 @@
 top_route_09: slew repaired once more after legalization
-=======================================================
+========================================================
 
 ``make gds-mau_top abstract-mau_top`` ran at the pinned 14 threads from an
 empty build folder, on the partitions of partition_route_06, with the top's
