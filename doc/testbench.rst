@@ -1162,7 +1162,9 @@ the same, and it now catches that mutant in ``queue_threshold``, 29 of 30 and
 way (bench_stage_16, bench_hub_16, bench_top_16), with the same draws and
 the same survivors on every level. The guest and rider rounds raised in commit 90ce9b7
 were run the same way (bench_stage_17, bench_hub_17, bench_top_17), again
-with the same draws and survivors.
+with the same draws and survivors, and so were the window positions of
+``consistency`` (commit 0c5440c, bench_stage_18, bench_hub_18,
+bench_top_18).
 
 =========  ================  ==========  ==============  ====================================
 level      run               all (26)    control (14)    survivors
@@ -1176,6 +1178,7 @@ top        signoff_top_12    28 of 30    18 of 20        stage 3's HOLD mark, ``
 top        bench_top_15      29 of 30    18 of 20        as above but queue row 18
 top        bench_top_16      29 of 30    18 of 20        as bench_top_15
 top        bench_top_17      29 of 30    18 of 20        as bench_top_15
+top        bench_top_18      29 of 30    18 of 20        as bench_top_15
 =========  ================  ==========  ==============  ====================================
 
 =============================================  =================================
