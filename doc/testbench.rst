@@ -296,10 +296,10 @@ run                   packets  frames  run time
 ``ring_write``        42       22      4 us
 ``stale_return``      439      43      8 us
 ``replay_order``      12688    70      28 us
-``flow_hold``         4098     115     26 us
+``flow_hold``         4162     131     31 us
 ``queue_threshold``   5755     250     271 us
 ``core_reset``        2305     100     18 us
-``cfg_reset``         4558     1429    242 us
+``cfg_reset``         4558     1451    274 us
 ``config_writes``     4842     223     72 us
 ``local_interleave``  1155     917     155 us
 ``remote_stale``      320      65      12 us
@@ -422,6 +422,22 @@ values of every bit, and over the trials every tag bit meets every distance
 at the fixed latency. A replay takes the link slot that a new packet entering
 27 cycles after the stale packet would need, so the trials keep partners off
 those slots and off the slot behind the waiting packet.
+
+A further part, before the third, sends flows that the hub must mistake for
+each other. Its partner flows have keys that differ from X's but give X's
+tag (a random vector of the tag hash's kernel added to X's key), so they
+follow A within the filter's reach and must be replayed behind it. The tag
+select is rotated eight times, two trials each, so that every key byte takes
+every byte of word 0. A hub in which key byte 5 never takes PHV byte 5
+passed all twelve runs before this part and now fails it:
+
+.. code-block:: text
+
+   BENCH FAIL flow_hold: edge 24592: flow 5bc1 sent packet 4064 out of order, packet 4063 is still due
+
+Only selects inside word 0 are rotated, because the partners' keys are
+solved for word 0. A select fault that shows only for PHV bytes 8 to 63
+is left to the third part.
 
 The third part changes the hub's tag settings under traffic, in ways that
 leave one flow's tag as it is. The plan lets these registers change only
@@ -608,11 +624,19 @@ cfg_reset
 ~~~~~~~~~
 
 The run starts with a sweep of every register of every node: each is
-written with random data in random order and read back, half of them are
+first read once at its reset value, then written with random data in random
+order and read back, half of them are
 written again, and all are read back a second time, so a write or read that
 disturbs another register shows. The stages then get random key selects
 within the flow key and keep their random hashes, and the hub gets a random
 tag select, so the traffic below uses them.
+
+The reset reads were added after a second mutant draw (see "A second draw"
+below), in which a hub hash row whose reset value differed in bit 26 passed
+every run. That mutant now fails ``cfg_reset`` on its first read of the
+row::
+
+   BENCH FAIL cfg_reset: response to node 4 op 2 address 0115: 49 0115 0c000400, expected 49 0115 08000400 under mask ffffffff
 
 A configuration reset alone, in the middle of 1,600 packets at line rate. The
 reset cuts a frame after three bytes, and a whole frame sent while
@@ -1219,3 +1243,48 @@ landed up to two edges later. That differs only for a status event between
 the first and the last of those edges, and the interface leaves the edge on
 which a register write lands open until its response (interface,
 "Configuration ring"), so either result is allowed there.
+
+A second draw
+~~~~~~~~~~~~~
+
+The sign-off command draws the same mutants as long as the code they come
+from is unchanged, so the draws above say little about the rest of the
+design. We ran the top's configuration once with ``--seed 2``
+(bench_top_seed2, on the build of release_signoff_03 with the bench of
+commit ae60efc). It caught 23 of the 30 (26 needed, so this draw fails) and
+17 of the 20 (14 needed). This draw is not the sign-off's, and its misses
+are listed here as a weakness of the bench.
+
+=============================================  =================================
+survivor                                       status
+=============================================  =================================
+1: ``mau_stage_ring``, stage 1's target of     open, not traced
+bank 0 ignores the word's bank
+2: ``mau_hub_queue``, a row of the head's      open; it can differ only for a
+flow counts as older at distance 0             row that holds the head's own
+                                               arrival number, which was not
+                                               shown to be impossible
+11: ``mau_stage_config_mark``, stage 0's       open, not traced
+mark compare of bank 1 sees index bit 5 at 1
+17: ``mau_hub_key``, bit 0 of key byte 5's     open; the tag collisions of
+select at 0 in one byte compare                ``flow_hold`` rotate the selects
+                                               over word 0 and still pass it,
+                                               so the compare is for a PHV byte
+                                               outside word 0 (not identified)
+20: ``mau_stage_hash``, one AND bit of stage   open, not traced
+1's bank 1 hash stuck at 1
+27: ``mau_cfg_word``, reset value of the       caught by the reset reads of
+hub's hash row 21, bit 26                      ``cfg_reset``
+29: ``mau_hub_hash``, one XOR of the tag       no output can show it: the
+hash inverted                                  inversion moves every tag by
+                                               the same bit, tags never reach
+                                               the ports, and every compare of
+                                               tags is between tags from the
+                                               same hash, so every match is
+                                               kept
+104: ``mau_cfg_bridge``, the hub bridge's      open, not traced
+busy answer ignores ``reg_done``
+105, 108: ``mau_cfg_node``, the condition of   open, not traced
+the response code inverted in stage 3 and in
+the hub
+=============================================  =================================

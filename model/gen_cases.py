@@ -686,6 +686,7 @@ def flow_hold(case):
         case.open_segment()
         shared |= flow_pairs(case, 52, phase)
         case.drain(20000, reopen=False)
+    shared |= tag_collisions(case, KEY_BYTES, 2)
     shared |= retagged_train(case, 1)
     case.read(NODE_HUB, TAG_SELECT_LO)
     case.read(NODE_HUB, TAG_HASH_BASE + 7)
@@ -763,6 +764,57 @@ def flow_pairs(case, trials, phase):
         gap = QUIET if previous is None else slot - previous
         case.send(flow, rows_of, gap=gap, strict=previous is not None, latency=latency)
         previous = slot
+    return used
+
+
+def tag_collisions(case, rotations, trials):
+    """Trials of a stale flow X and partner flows whose keys differ from X's but give X's tag, so that neither the
+    hub nor a stage can tell them from X. W of X reserves an entry of stage 0's SHARED bank 0 and A of X reads it one
+    slot later and goes stale, and two partners follow A within the life of its flow filter entry, so both must go
+    stale behind it. A tag computed in any other way than the interface states splits the partners from X, and they
+    then leave at the fixed latency. The tag select is rotated between groups of trials, so that every key byte
+    takes every byte of word 0. Returns the SHARED entries that the trials use."""
+    period = 2 * LOOP_REGISTERS + 4
+    write_row, read_row = 3, 4
+    used = set()
+    recent = []
+    for rotation in range(rotations):
+        select = [(k + rotation) % KEY_BYTES for k in range(KEY_BYTES)]
+        case.write(NODE_HUB, TAG_SELECT_LO, sum(select[k] << (8 * k) for k in range(4)))
+        case.write(NODE_HUB, TAG_SELECT_HI, sum(select[4 + k] << (8 * k) for k in range(4)))
+        rows = tag_key_rows(case)
+        plan = {}
+        for trial in range(trials):
+            name = f"c{rotation}.{trial}"
+            start = period * trial
+            flow = case.new_flow(name, private=False, accept=lambda key: case.index(key, 0, 0) not in recent)
+            index = case.index(flow.key, 0, 0)
+            recent = (recent + [index])[-4:]
+            used.add((0, 0, index))
+            stale_slot = start + 1
+            plan[start] = (flow, (write_row, NOP, NOP, NOP), FIXED)
+            plan[stale_slot] = (flow, (read_row, NOP, NOP, NOP), REPLAYED)
+            keys = {flow.key}
+            for number, offset in enumerate((1 + (5 * trial) % 12, 13 + (7 * trial) % 12)):
+                difference = 0
+                while flow.key ^ difference in keys:
+                    difference = solve_rows(rows, 0, case.rng)
+                    if difference is None:
+                        raise ModelError("the tag hash has no kernel")
+                partner = Flow(f"{name}.{number}", flow.key ^ difference, flow.tag)
+                if case.model.flow_tag(with_word(0, 0, partner.key)) != flow.tag:
+                    raise ModelError(f"partner {name}.{number} does not share the tag")
+                keys.add(partner.key)
+                case.flows.append(partner)
+                plan[stale_slot + offset] = (partner, NOP, REPLAYED)
+        case.open_segment()
+        previous = None
+        for slot in sorted(plan):
+            flow, rows_of, latency = plan[slot]
+            gap = QUIET if previous is None else slot - previous
+            case.send(flow, rows_of, gap=gap, strict=previous is not None, latency=latency)
+            previous = slot
+        case.drain(20000, reopen=False)
     return used
 
 
@@ -1052,6 +1104,10 @@ def register_sweep(case):
         items = list(items)
         case.rng.shuffle(items)
         return items
+
+    # Reset values first
+    for node, address in readable:
+        case.read(node, address)
 
     for node, address in shuffled(places):
         case.write(node, address, case.rng.getrandbits(32))
