@@ -1188,7 +1188,8 @@ the same survivors on every level. The guest and rider rounds raised in commit 9
 were run the same way (bench_stage_17, bench_hub_17, bench_top_17), again
 with the same draws and survivors, and so were the window positions of
 ``consistency`` (commit 0c5440c, bench_stage_18, bench_hub_18,
-bench_top_18).
+bench_top_18) and the reset reads and tag collisions (commit f93aa7b,
+bench_stage_19, bench_hub_19, bench_top_19).
 
 =========  ================  ==========  ==============  ====================================
 level      run               all (26)    control (14)    survivors
@@ -1203,6 +1204,7 @@ top        bench_top_15      29 of 30    18 of 20        as above but queue row 
 top        bench_top_16      29 of 30    18 of 20        as bench_top_15
 top        bench_top_17      29 of 30    18 of 20        as bench_top_15
 top        bench_top_18      29 of 30    18 of 20        as bench_top_15
+top        bench_top_19      29 of 30    18 of 20        as bench_top_15
 =========  ================  ==========  ==============  ====================================
 
 =============================================  =================================
@@ -1253,7 +1255,9 @@ design. We ran the top's configuration once with ``--seed 2``
 (bench_top_seed2, on the build of release_signoff_03 with the bench of
 commit ae60efc). It caught 23 of the 30 (26 needed, so this draw fails) and
 17 of the 20 (14 needed). This draw is not the sign-off's, and its misses
-are listed here as a weakness of the bench.
+are listed here as a weakness of the bench. After the reset reads and the tag
+collisions (commit f93aa7b) the same draw (bench_top_seed2b) caught 24 of 30
+and 17 of 20, so it still fails.
 
 =============================================  =================================
 survivor                                       status
@@ -1288,3 +1292,10 @@ busy answer ignores ``reg_done``
 the response code inverted in stage 3 and in
 the hub
 =============================================  =================================
+
+Survivors 1 and 20 change which entry a bank write or read reaches in a
+bank that the idle reads of ``consistency`` cover, but those reads put
+nothing into the PHV. We tried to send each read into a PHV word, and the
+reference model stopped because it does not know the word of every entry
+(only programmed or written entries are known). Programming all 1,024
+entries would take 1,024 more configuration frames, so this was left open.

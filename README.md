@@ -38,9 +38,11 @@ The rider rounds gained a second pair in commit cf007ed, and commit 90ce9b7
 raised the guest and rider rounds so that the hub's match and order check
 each decide in all 64 queue rows. Commit 0c5440c added a reader at every
 distance behind a writer in every window of every bank, so that each of the
-240 window positions compares a live reservation. Those checks were run
-again after each (`runs/bench_mutants_16.txt` to
-`runs/bench_mutants_18.txt`), with the same draws and survivors.
+240 window positions compares a live reservation. Commit f93aa7b reads
+every register at its reset value and sends flows whose different keys give
+one tag. Those checks were run again after each
+(`runs/bench_mutants_16.txt` to `runs/bench_mutants_19.txt`), with the same
+draws and survivors.
 
 ## Targets and results
 
@@ -64,9 +66,9 @@ again after each (`runs/bench_mutants_16.txt` to
 | clock balance across levels | each boundary's offset within its hold budget less 5 ps (plan, "Clocking") | 52 of 52 boundaries, tightest budget 14.7 ps (top into S2, receiver 23.1 ps earlier, 37.7 ps of hold slack); spread of mean `clk` arrivals 24.9 ps (SS) and 29.7 ps (FF), reported only | own `clock_tree.sh` (own_checks_09) | met |
 | scan chains | at most 300 flops, one domain | all 157 chains of the routed assembly (41,551 flops) shifted through in simulation; longest 279 | own `scan_shift.sh` (own_checks_09), `make views` chain table | met |
 | four-state reset | no control output unknown after reset | every sampled control output known | own `four_state.sh` (own_checks_09) | met |
-| bench | all runs pass | 12 runs, 16 of 16 items on the RTL and 24 of 24 gate-level items on every level | signoff `bench`, `gatesim` (signoff_stage_11, signoff_hub_13, signoff_top_12; again after the bench changes of commits 57c5552, cf007ed, 90ce9b7 and 0c5440c in bench_*_15 to bench_*_18 of every level) | met |
+| bench | all runs pass | 12 runs, 16 of 16 items on the RTL and 24 of 24 gate-level items on every level | signoff `bench`, `gatesim` (signoff_stage_11, signoff_hub_13, signoff_top_12; again after the bench changes of commits 57c5552, cf007ed, 90ce9b7, 0c5440c and f93aa7b in bench_*_15 to bench_*_19 of every level) | met |
 | coverage | 90% lines and branches | pass on every level | signoff `coverage` (same runs) | met |
-| mutants | 85% of 30, 70% of 20 | stage 29 of 30 and 19 of 20; hub 27 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | signoff `mutants` (bench_stage_18, bench_hub_18, bench_top_18, on the build of release_signoff_03 with the bench of commit 0c5440c) | met; every survivor has a written reason why no test can catch it (test plan) |
+| mutants | 85% of 30, 70% of 20 | stage 29 of 30 and 19 of 20; hub 27 of 30 and 20 of 20; top 29 of 30 and 18 of 20 | signoff `mutants` (bench_stage_19, bench_hub_19, bench_top_19, on the build of release_signoff_03 with the bench of commit f93aa7b) | met; every survivor of these draws has a written reason why no test can catch it (test plan). A second draw of the top (`--seed 2`, not the sign-off's) catches only 24 of 30 and 17 of 20 (bench_top_seed2b); its survivors are listed as open in the test plan |
 | consistency models | pass | 8 of 9 configurations pass and 14 counterexample runs fail as intended; `message_protocol` exceeds its replay bound of five and is a listed miss (`message_protocol_seven` passes at seven) | `make model` (at commit bbf7645, after release_signoff_03) | one listed miss |
 | power, workload at TT | none stated | 185.0 mW summed over the levels' own runs (4 x 39.4 + 23.7 + 3.5, the top's own logic) | signoff `power` (signoff_stage_11, signoff_hub_13, signoff_top_12) | estimate (typical-only SRAM views) |
 
