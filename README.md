@@ -164,6 +164,10 @@ What is open:
 - The segment is 168,148 cells after synthesis against the planned 126,000,
   with `SALU_COUNT` at its lowest accepted value, so 14 SRAM macros instead of
   22. The hub alone is about 38,000 cells against 18,000.
+- Bench: a second mutant draw of the top (`--seed 2`, not the sign-off's
+  draw) catches 24 of 30 and 17 of 20 (bench_top_seed2b). One survivor
+  cannot be seen at the ports, and seven are open (test plan, "A second
+  draw").
 - Models: `message_protocol` needs seven replays under the configuration mark
   against its bound of five (model checking, case 11).
 - A configuration reset does not cancel a `MEM_WRITE` that the hub has
