@@ -166,7 +166,7 @@ What is open:
   22. The hub alone is about 38,000 cells against 18,000.
 - Bench: a second mutant draw of the top (`--seed 2`, not the sign-off's
   draw) catches 24 of 30 and 17 of 20 (bench_top_seed2b). One survivor
-  cannot be seen at the ports, and seven are open (test plan, "A second
+  cannot be seen at the ports, and eight are open (test plan, "A second
   draw").
 - Models: `message_protocol` needs seven replays under the configuration mark
   against its bound of five (model checking, case 11).
