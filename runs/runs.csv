@@ -146,3 +146,12 @@ own_checks_09,2026-12-24,bbf7645,assembly,own checks,,,,,,,,"release_signoff_03;
 release_top_04,2026-12-24,bbf7645,mau_top,signoff --release,0.0729,0.000,0.0002,,0,150503,1752,"release_signoff_03 build; SIGNOFF FAIL under the release bars: 29 pass; goals (die area) and faults (channels) fail, both pending"
 port_slack_09,2026-12-24,bbf7645,assembly,flat port slack,0.0529,,0.0079,,,,,"release_signoff_03; make port-slack after make signoff; every group meets timing; worst boundary setup in_credit +52.9 ps, worst boundary hold hub in +7.9 ps; hub scan_in +66.3 ps (-12.9 ps in port_slack_08)"
 release_signoff_03,2026-12-24,bbf7645,assembly,make signoff (empty build folder),0.0058,0.000,0.0004,,0,150503,,"SIGNOFF_JOBS=7 make -j2 signoff in 4 h 4 min; stage and hub SIGNOFF PASS (also --release); top SIGNOFF OPEN on goals and faults; flat timing passes; own checks pass but channels"
+signoff_stage_12,2026-12-24,cf007ed,mau_stage,signoff (both modes),0.0051,0.000,0.0024,,0,12489,32107,release_signoff_04 (make signoff from an empty build folder at commit cf007ed); every figure as in signoff_stage_11 of release_signoff_03
+signoff_hub_14,2026-12-24,cf007ed,mau_hub,signoff (both modes),0.0051,0.000,0.0004,,0,17140,37968,release_signoff_04 (make signoff from an empty build folder at commit cf007ed); every figure as in signoff_hub_13 of release_signoff_03
+release_stage_05,2026-12-24,cf007ed,mau_stage,signoff --release,0.0051,0.000,0.0024,,0,12489,32107,release_signoff_04 (make signoff from an empty build folder at commit cf007ed); every figure as in release_stage_04 of release_signoff_03
+release_hub_06,2026-12-24,cf007ed,mau_hub,signoff --release,0.0051,0.000,0.0004,,0,17140,37968,release_signoff_04 (make signoff from an empty build folder at commit cf007ed); every figure as in release_hub_05 of release_signoff_03
+signoff_top_13,2026-12-24,cf007ed,mau_top,signoff (both modes),0.0729,0.000,0.0002,,0,150503,1752,release_signoff_04 (make signoff from an empty build folder at commit cf007ed); every figure as in signoff_top_12 of release_signoff_03; mutants 29/30 18/20 with the rider rounds
+flat_timing_10,2026-12-24,cf007ed,assembly,flat timing (extracted),0.0058,,0.0004,,,,,release_signoff_04 (make signoff from an empty build folder at commit cf007ed); every figure as in flat_timing_09 of release_signoff_03
+own_checks_10,2026-12-24,cf007ed,assembly,own checks,,,,,,,,release_signoff_04 (make signoff from an empty build folder at commit cf007ed); every figure as in own_checks_09 of release_signoff_03
+release_top_05,2026-12-24,cf007ed,mau_top,signoff --release,0.0729,0.000,0.0002,,0,150503,1752,release_signoff_04 (make signoff from an empty build folder at commit cf007ed); every figure as in release_top_04 of release_signoff_03
+release_signoff_04,2026-12-24,cf007ed,assembly,make signoff (empty build folder),0.0058,0.000,0.0004,,0,150503,,"SIGNOFF_JOBS=7 make -j2 signoff in 4 h 48 min beside the bench checks; final DEF of every level identical to release_signoff_03; stage and hub SIGNOFF PASS (also --release), top SIGNOFF OPEN on goals and faults; own checks pass but channels"

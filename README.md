@@ -12,8 +12,11 @@ times), `mau_hub` and `mau_top`.
 ![The segment after detailed routing, run release_signoff_03: the notch at lower left, the top's own logic above it, S0 to S2 along the top, the hub and S3 below](runs/img/mau_top_route.png)
 
 **Status: the partitions are signed off and the assembly meets timing flat;
-the segment is not signed off.** One `make signoff` from an empty build
-folder, in a clean checkout of commit bbf7645 (run release_signoff_03), built
+the segment is not signed off.** Release 1.2 (commit cf007ed, run
+release_signoff_04) repeated every figure of release 1.1 exactly, so the
+table keeps the run names of release 1.1 ("Release 1.2" below). One `make
+signoff` from an empty build folder, in a clean checkout of commit bbf7645
+(run release_signoff_03), built
 every level to GDS with its ECOs, wrote the hand-off views, ran `signoff run`
 on every level in both modes (`func`, `shift`) and ran the project's own
 checks.
@@ -178,6 +181,28 @@ What is open:
 - RTL freeze: the partitions at commit 598b8d2, the top at 9c82940 (plan,
   "RTL freeze"), with the later changes that review findings asked for
   (configuration mark, hub credit fix).
+
+## Release 1.2
+
+Release 1.2 is commit cf007ed. `SIGNOFF_JOBS=7 make -j2 signoff` ran in a
+clean checkout of that commit with an empty build folder (run
+release_signoff_04, `runs/release_signoff_04.rst`), with the release runs
+beside it. No flow input changed after release 1.1, and the flow repeated
+it exactly: the final DEF of every level is the same byte for byte, every
+sign-off figure is the same, and the own checks print the same lines. Only
+the top's mutant share rose, from 28 to 29 of 30, with the rider rounds of
+`queue_threshold`. The later bench parts (commits 90ce9b7 to f93aa7b) ran on
+the same netlists (bench_*_17 to bench_*_19).
+
+| level | run | verdict |
+|---|---|---|
+| `mau_stage` | signoff_stage_12, release_stage_05 | SIGNOFF PASS in both |
+| `mau_hub` | signoff_hub_14, release_hub_06 | SIGNOFF PASS in both |
+| `mau_top` | signoff_top_13 | SIGNOFF OPEN: 29 checks pass; open: goals, faults |
+| `mau_top` | release_top_05 | SIGNOFF FAIL: 29 checks pass; goals and faults, both pending, fail under the release bars |
+
+The own checks (own_checks_10) pass but for the plain channels, and the
+pending items are those of release 1.1 below.
 
 ## Release 1.1
 
