@@ -81,5 +81,6 @@ What was not run
 release_signoff_03. The bench that the sign-off runs of this release used
 is that of commit cf007ed. The later bench parts (commits 90ce9b7 to
 f93aa7b) were run only on the build of release_signoff_03, whose netlists
-this build repeats. ``make port-slack`` was still running when this record
-was written, so the port slack table stays that of port_slack_09.
+this build repeats. ``make port-slack`` ran after ``make signoff``
+(port_slack_10) and printed the same table as port_slack_09, so
+``runs/port_slack_09.txt`` stands.

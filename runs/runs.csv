@@ -155,3 +155,4 @@ flat_timing_10,2026-12-24,cf007ed,assembly,flat timing (extracted),0.0058,,0.000
 own_checks_10,2026-12-24,cf007ed,assembly,own checks,,,,,,,,release_signoff_04 (make signoff from an empty build folder at commit cf007ed); every figure as in own_checks_09 of release_signoff_03
 release_top_05,2026-12-24,cf007ed,mau_top,signoff --release,0.0729,0.000,0.0002,,0,150503,1752,release_signoff_04 (make signoff from an empty build folder at commit cf007ed); every figure as in release_top_04 of release_signoff_03
 release_signoff_04,2026-12-24,cf007ed,assembly,make signoff (empty build folder),0.0058,0.000,0.0004,,0,150503,,"SIGNOFF_JOBS=7 make -j2 signoff in 4 h 48 min beside the bench checks; final DEF of every level identical to release_signoff_03; stage and hub SIGNOFF PASS (also --release), top SIGNOFF OPEN on goals and faults; own checks pass but channels"
+port_slack_10,2026-12-24,cf007ed,assembly,flat port slack,0.0529,,0.0079,,,,,release_signoff_04; make port-slack after make signoff; same table as port_slack_09
