@@ -59,6 +59,10 @@ set_output_delay {*}$outside -min 0 [get_ports {out_o_valid out_o_data[*]}]
 # Resets, clk
 set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -min 20 [get_ports rst_n]
+# config_rst_n comes from a register of the top that the placer puts between the top's power-on
+# decision and this pin, with no fixed place, so the top gets more of the cycle than for rst_n.
+set_input_delay {*}$outside -max 600 [get_ports config_rst_n]
+set_input_delay {*}$outside -min 20 [get_ports config_rst_n]
 
 # Scan chains, clk
 # The tester is given 2000 ps at the top's scan ports, and the top's wire to this partition adds up

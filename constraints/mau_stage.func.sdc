@@ -60,6 +60,10 @@ set_output_delay {*}$outside -min 0 [get_ports {ft_o_valid ft_o_side[*] ft_o_dat
 # rst_n comes from the top's reset pipeline, up to 300 um away. stage_id is tied in the top.
 set_input_delay {*}$outside -max 300 [get_ports {rst_n stage_id[*]}]
 set_input_delay {*}$outside -min 20 [get_ports {rst_n stage_id[*]}]
+# config_rst_n comes from a register of the top that the placer puts between the top's power-on
+# decision and this pin, with no fixed place, so the top gets more of the cycle than for rst_n.
+set_input_delay {*}$outside -max 600 [get_ports config_rst_n]
+set_input_delay {*}$outside -min 20 [get_ports config_rst_n]
 
 # Scan chains, clk
 # Nothing shifts in this mode, but the top times its scan inputs against its 400 ps port budget,

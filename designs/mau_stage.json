@@ -50,6 +50,11 @@
    "port": "cfg_rst_n",
    "active": "low",
    "sync": true
+  },
+  {
+   "port": "config_rst_n",
+   "active": "low",
+   "sync": true
   }
  ],
  "bench": {

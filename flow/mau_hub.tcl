@@ -123,7 +123,7 @@ proc place_partition_pins {die_box} {
   for {set bit 0} {$bit < 8} {incr bit} {
     lappend slots [list "cfg_o_data\[$bit\]"]
   }
-  lappend slots clk cfg_clk rst_n cfg_rst_n scan_en
+  lappend slots clk cfg_clk rst_n cfg_rst_n config_rst_n scan_en
   set block [ord::get_db_block]
   set chain 0
   while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {

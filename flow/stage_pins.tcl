@@ -41,7 +41,7 @@ proc stage_pin_slots {data_bits side_bits} {
   lappend slots {rst_n clk - -}
   lappend slots {cfg_rst_n cfg_clk - -}
   lappend slots {stage_id[0] stage_id[1] - -}
-  lappend slots {scan_en - - -}
+  lappend slots {scan_en config_rst_n - -}
   lappend slots {cfg_i_valid cfg_i_data[0] cfg_o_valid cfg_o_data[0]}
   for {set bit 1} {$bit < 8} {incr bit 2} {
     set next [expr {$bit + 1}]

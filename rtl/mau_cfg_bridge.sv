@@ -3,11 +3,14 @@
 // The request level from the ring side is synchronized, gives one reg_valid pulse and raises
 // the acknowledge once reg_done returns, with the response held in registers until the request
 // falls. The bridge is reset by the ring reset only, so it keeps answering while the core is in
-// reset: a request that meets a core reset is acknowledged as busy without a register access.
+// reset: a request that meets a core reset is acknowledged as busy without a register access. The
+// configuration registers are reset from config_rst_n, the power-on decision that the top makes
+// once for every node.
 module mau_cfg_bridge (
   input  logic clk,
   input  logic rst_n,
   input  logic cfg_rst_n,
+  input  logic config_rst_n,
   input  logic scan_en,
   input  logic request,
   output logic acknowledge,
@@ -15,13 +18,13 @@ module mau_cfg_bridge (
   output logic response_error,
   output logic [31:0] response_rdata,
   output logic config_reset,
+  output logic ring_running,
   output logic reg_valid,
   input  logic reg_done,
   input  logic reg_error,
   input  logic [31:0] reg_rdata
 );
 
-  logic ring_running;
   logic request_seen;
   logic pending;
   logic access_pulse;
@@ -47,7 +50,7 @@ module mau_cfg_bridge (
 
   // Power-on reset of the configuration registers
   always_ff @(posedge clk) begin
-    config_reset <= !rst_n && !ring_running;
+    config_reset <= !config_rst_n;
   end
 
   // Handshake

@@ -12,6 +12,7 @@ module mau_hub
   input  logic cfg_clk,
   input  logic rst_n,
   input  logic cfg_rst_n,
+  input  logic config_rst_n,
 
   input  logic in_valid,
   input  logic [PHV_BITS-1:0] in_data,
@@ -48,6 +49,9 @@ module mau_hub
 
   logic core_rst_n;
   logic ring_rst_n;
+  logic power_on_rst_n;
+  logic ring_running;
+  logic memory_abandon;
   logic ring_valid;
   logic [7:0] ring_data;
 
@@ -116,6 +120,7 @@ module mau_hub
   // Reset and ring input registers at the pins
   always_ff @(posedge clk) begin
     core_rst_n <= rst_n;
+    power_on_rst_n <= config_rst_n;
   end
 
   always_ff @(posedge cfg_clk) begin
@@ -140,6 +145,7 @@ module mau_hub
     .cfg_rst_n(ring_rst_n),
     .clk(clk),
     .rst_n(core_rst_n),
+    .config_rst_n(power_on_rst_n),
     .scan_en(scan_en),
     .node_id(mau_pkg::NODE_HUB),
     .cfg_i_valid(ring_valid),
@@ -147,6 +153,7 @@ module mau_hub
     .cfg_o_valid(cfg_o_valid),
     .cfg_o_data(cfg_o_data),
     .config_reset(config_reset),
+    .ring_running(ring_running),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_address(reg_address),
@@ -160,6 +167,7 @@ module mau_hub
     .clk(clk),
     .rst_n(core_rst_n),
     .config_reset(config_reset),
+    .ring_running(ring_running),
     .scan_en(scan_en),
     .reg_valid(reg_valid),
     .reg_write(reg_write),
@@ -176,7 +184,8 @@ module mau_hub
     .tag_hash(tag_hash),
     .memory_data(memory_data),
     .memory_header(memory_header),
-    .memory_start(memory_start)
+    .memory_start(memory_start),
+    .memory_abandon(memory_abandon)
   );
 
   // New packets
@@ -302,6 +311,7 @@ module mau_hub
     .clk(clk),
     .rst_n(core_rst_n),
     .start(memory_start),
+    .abandon(memory_abandon),
     .write_data(memory_data),
     .header(memory_header),
     .bubble_returned(bubble_returned),

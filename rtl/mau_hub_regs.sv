@@ -3,13 +3,17 @@
 // Requests come from the configuration node in the clk domain. A write lands at the end of the
 // request cycle through the register's clock gate and the response is registered one cycle
 // later. A write to MEM_WRITE is answered only when its bubble has come back without a retry.
-// The registers take their reset values on a power-on reset only, so a core reset keeps them.
+// The bubble carries MEM_DATA and MEM_WRITE as they stand, which the controller leaves alone
+// until the answer, since it keeps one request outstanding. A ring reset drops a write that has
+// not started and abandons one that is out. The registers take their reset values on a power-on
+// reset only, so a core reset keeps them.
 module mau_hub_regs
   import mau_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic config_reset,
+  input  logic ring_running,
   input  logic scan_en,
 
   input  logic reg_valid,
@@ -29,7 +33,8 @@ module mau_hub_regs
   output logic [KEY_BITS-1:0][FLOW_TAG_BITS-1:0] tag_hash,
   output logic [PHV_BITS/2-1:0] memory_data,
   output bubble_header_t memory_header,
-  output logic memory_start
+  output logic memory_start,
+  output logic memory_abandon
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5A00_0004;
@@ -145,9 +150,9 @@ module mau_hub_regs
     memory_header.to_bank = memory_write[12];
   end
 
-  // A new write waits until the previous bubble is back, which only matters after a ring reset
+  // A new write waits until the previous bubble is back, which only happens after a ring reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !ring_running) begin
       memory_request <= 1'b0;
     end else if (write_strobe && memory_write_hit) begin
       memory_request <= 1'b1;
@@ -157,6 +162,7 @@ module mau_hub_regs
   end
 
   assign memory_start = memory_request && bubble_idle;
+  assign memory_abandon = !ring_running;
 
   // Sticky overflow; a new overflow wins over a clear in the same cycle
   always_ff @(posedge clk) begin

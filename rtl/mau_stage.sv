@@ -12,6 +12,7 @@ module mau_stage
   input  logic cfg_clk,
   input  logic rst_n,
   input  logic cfg_rst_n,
+  input  logic config_rst_n,
   input  logic [1:0] stage_id,
 
   input  logic phv_i_valid,
@@ -47,12 +48,14 @@ module mau_stage
   // Pin registers for resets, strap and configuration ring
   logic core_rst_n;
   logic ring_rst_n;
+  logic power_on_rst_n;
   logic [1:0] stage;
   logic cfg_in_valid;
   logic [7:0] cfg_in_data;
 
   always_ff @(posedge clk) begin
     core_rst_n <= rst_n;
+    power_on_rst_n <= config_rst_n;
     stage <= stage_id;
   end
 
@@ -96,6 +99,7 @@ module mau_stage
     .cfg_rst_n(ring_rst_n),
     .clk(clk),
     .rst_n(core_rst_n),
+    .config_rst_n(power_on_rst_n),
     .scan_en(scan_en),
     .node_id({2'b00, stage}),
     .cfg_i_valid(cfg_in_valid),
@@ -103,6 +107,9 @@ module mau_stage
     .cfg_o_valid(cfg_o_valid),
     .cfg_o_data(cfg_o_data),
     .config_reset(config_reset),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .ring_running(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_address(reg_address),
@@ -338,6 +345,7 @@ module mau_stage
     mau_stage_held u_held (
       .clk(clk),
       .rst_n(core_rst_n),
+      .next_index(e1_index[b]),
       .lookup_index(e2_index[b]),
       .ignore_count(e2_resume | e2_bubble_bank[b]),
       .hit(held_hit[b]),

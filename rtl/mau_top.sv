@@ -27,6 +27,8 @@ module mau_top
 
   logic core_rst_n;
   logic [STAGE_COUNT:0] partition_rst_n;
+  logic config_rst_n;
+  logic [STAGE_COUNT:0] partition_config_rst_n;
   logic credit_enable;
   logic hub_credit;
   logic ring_head_rst_n;
@@ -64,6 +66,8 @@ module mau_top
     .cfg_rst_n(cfg_rst_n),
     .core_rst_n(core_rst_n),
     .partition_rst_n(partition_rst_n),
+    .config_rst_n(config_rst_n),
+    .partition_config_rst_n(partition_config_rst_n),
     .credit_enable(credit_enable),
     .ring_head_rst_n(ring_head_rst_n),
     .ring_rst_n(ring_rst_n)
@@ -76,6 +80,7 @@ module mau_top
     .rst_n(core_rst_n),
     .cfg_rst_n(cfg_rst_n),
     .head_rst_n(ring_head_rst_n),
+    .config_rst_n(config_rst_n),
     .scan_en(scan_en),
     .cfg_in_valid(cfg_in_valid),
     .cfg_in_data(cfg_in_data),
@@ -106,6 +111,7 @@ module mau_top
     .cfg_clk(cfg_clk),
     .rst_n(partition_rst_n[0]),
     .cfg_rst_n(ring_rst_n),
+    .config_rst_n(partition_config_rst_n[0]),
     .stage_id(2'd0),
     .phv_i_valid(station_valid),
     .phv_i_side(station_side),
@@ -135,6 +141,7 @@ module mau_top
     .cfg_clk(cfg_clk),
     .rst_n(partition_rst_n[1]),
     .cfg_rst_n(ring_rst_n),
+    .config_rst_n(partition_config_rst_n[1]),
     .stage_id(2'd1),
     .phv_i_valid(phv_valid[0]),
     .phv_i_side(phv_side[0]),
@@ -164,6 +171,7 @@ module mau_top
     .cfg_clk(cfg_clk),
     .rst_n(partition_rst_n[2]),
     .cfg_rst_n(ring_rst_n),
+    .config_rst_n(partition_config_rst_n[2]),
     .stage_id(2'd2),
     .phv_i_valid(phv_valid[1]),
     .phv_i_side(phv_side[1]),
@@ -193,6 +201,7 @@ module mau_top
     .cfg_clk(cfg_clk),
     .rst_n(partition_rst_n[3]),
     .cfg_rst_n(ring_rst_n),
+    .config_rst_n(partition_config_rst_n[3]),
     .stage_id(2'd3),
     .phv_i_valid(phv_valid[2]),
     .phv_i_side(phv_side[2]),
@@ -224,6 +233,7 @@ module mau_top
     .cfg_clk(cfg_clk),
     .rst_n(partition_rst_n[STAGE_COUNT]),
     .cfg_rst_n(ring_rst_n),
+    .config_rst_n(partition_config_rst_n[STAGE_COUNT]),
     .in_valid(in_phv_valid),
     .in_data(in_phv_data),
     .in_credit(hub_credit),

@@ -7,6 +7,7 @@ module mau_top_config
   input  logic rst_n,
   input  logic cfg_rst_n,
   input  logic head_rst_n,
+  input  logic config_rst_n,
   input  logic scan_en,
   input  logic cfg_in_valid,
   input  logic [7:0] cfg_in_data,
@@ -55,6 +56,7 @@ module mau_top_config
     .cfg_rst_n(head_rst_n),
     .clk(clk),
     .rst_n(rst_n),
+    .config_rst_n(config_rst_n),
     .scan_en(scan_en),
     .node_id(mau_pkg::NODE_TOP),
     .cfg_i_valid(ring_valid),
@@ -62,6 +64,9 @@ module mau_top_config
     .cfg_o_valid(head_valid),
     .cfg_o_data(head_data),
     .config_reset(config_reset),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .ring_running(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .reg_valid(reg_valid),
     .reg_write(reg_write),
     .reg_address(reg_address),

@@ -1,4 +1,5 @@
-// Reset pipelines of the top: two registers per reset, the second one for the top and once per partition
+// Reset pipelines of the top: two registers per reset, the second one for the top and once per
+// partition, and the power-on decision for every node's configuration registers
 module mau_top_reset
   import mau_pkg::*;
 (
@@ -8,6 +9,8 @@ module mau_top_reset
   input  logic cfg_rst_n,
   output logic core_rst_n,
   output logic [STAGE_COUNT:0] partition_rst_n,
+  output logic config_rst_n,
+  output logic [STAGE_COUNT:0] partition_config_rst_n,
   output logic credit_enable,
   output logic ring_head_rst_n,
   output logic ring_rst_n
@@ -16,6 +19,7 @@ module mau_top_reset
   logic core_first;
   logic pin_rst_n;
   logic ring_first;
+  logic ring_seen_n;
 
   always_ff @(posedge clk) begin
     core_first <= rst_n;
@@ -39,6 +43,27 @@ module mau_top_reset
   end
 
   assign credit_enable = core_first & core_rst_n & pin_rst_n;
+
+  // Power-on decision
+  // The ring reset crosses into clk once, here, through two flops, and the core reset is compared
+  // after its own two registers. Both copies then show the ports as they stood at the same clk edge,
+  // so every node gets one decision, taken from the overlap at the ports.
+  mau_sync u_sync_ring_reset (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(cfg_rst_n),
+    .q(ring_seen_n)
+  );
+
+  always_ff @(posedge clk) begin
+    config_rst_n <= core_rst_n | ring_seen_n;
+  end
+
+  for (genvar k = 0; k <= STAGE_COUNT; k++) begin : g_partition_config
+    always_ff @(posedge clk) begin
+      partition_config_rst_n[k] <= config_rst_n;
+    end
+  end
 
   always_ff @(posedge cfg_clk) begin
     ring_first <= cfg_rst_n;

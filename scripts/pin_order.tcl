@@ -62,7 +62,7 @@ proc neighbour_of {name} {
   switch -glob -- $name {
     in_phv_* - in_credit { return {parser notch_vertical} }
     out_phv_* { return {next_segment right} }
-    cfg_in_* - cfg_out_* - clk - cfg_clk - rst_n - cfg_rst_n - scan_en - scan_in* - scan_out* { return {ring_clocks_scan ""} }
+    cfg_in_* - cfg_out_* - clk - cfg_clk - rst_n - cfg_rst_n - config_rst_n - scan_en - scan_in* - scan_out* { return {ring_clocks_scan ""} }
   }
   return ""
 }

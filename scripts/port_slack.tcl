@@ -12,6 +12,7 @@ set port_groups {
   mau_stage ft_i       in  clk     {ft_i_valid ft_i_side[*] ft_i_data[*]} {u_stage1 u_stage2}
   mau_stage ft_o       out clk     {ft_o_valid ft_o_side[*] ft_o_data[*]} {u_stage1 u_stage2}
   mau_stage rst_n      in  clk     {rst_n stage_id[*]} {}
+  mau_stage config_rst_n in clk    {config_rst_n} {}
   mau_stage scan_in    in  clk     {scan_in:core} {}
   mau_stage scan_out   out clk     {scan_out:core} {}
   mau_stage cfg_i      in  cfg_clk {cfg_i_valid cfg_i_data[*]} {}
@@ -25,6 +26,7 @@ set port_groups {
   mau_hub   link_o     out clk     {link_o_valid link_o_side[*] link_o_data[*]} {}
   mau_hub   out_o      out clk     {out_o_valid out_o_data[*]} {}
   mau_hub   rst_n      in  clk     {rst_n} {}
+  mau_hub   config_rst_n in clk    {config_rst_n} {}
   mau_hub   scan_in    in  clk     {scan_in:core} {}
   mau_hub   scan_out   out clk     {scan_out:core} {}
   mau_hub   cfg_i      in  cfg_clk {cfg_i_valid cfg_i_data[*]} {}

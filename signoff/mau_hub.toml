@@ -57,6 +57,10 @@ name = "cfg_rst_n"
 input_ns = [0.02, 0.3]
 
 [[timing.port]]
+name = "config_rst_n"
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
 name = "in_credit"
 output_ns = [0.0, 0.5]
 

@@ -64,6 +64,10 @@ name = "cfg_rst_n"
 input_ns = [0.02, 0.3]
 
 [[timing.port]]
+name = "config_rst_n"
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
 name = "stage_id*"
 input_ns = [0.02, 0.3]
 
