@@ -97,6 +97,8 @@ port              dir  bits  edge   function
 ``cfg_clk``       in   1     left   ring clock
 ``rst_n``         in   1     left   core reset, registered at the pin
 ``cfg_rst_n``     in   1     left   ring reset, registered at the pin
+``config_rst_n``  in   1     left   power-on decision of the top, registered
+                                    at the pin
 ``stage_id``      in   2     left   strap: stage number 0 to 3
 ``phv_i_valid``   in   1     left   forward PHV in
 ``phv_i_side``    in   133   left
@@ -131,6 +133,7 @@ port               dir  bits  edge    function
 ``cfg_clk``        in   1     top     ring clock
 ``rst_n``          in   1     top     core reset
 ``cfg_rst_n``      in   1     top     ring reset
+``config_rst_n``   in   1     top     power-on decision of the top
 ``in_valid``       in   1     left    PHV from the parser (top port)
 ``in_data``        in   512   left
 ``in_credit``      out  1     left    credit to the parser (top port)
@@ -172,6 +175,8 @@ S0 ``ring_o_word``                       unconnected; S3 ``ring_i_word`` is 0
                                          hub, top tail register, ``cfg_out_*``
 ``rst_n``, ``cfg_rst_n``                 two-register pipeline in the top, then
                                          every partition
+``rst_n`` and ``cfg_rst_n`` through a    top head node, and through a register
+synchronizer (power-on decision)         per partition every ``config_rst_n``
 =======================================  ======================================
 
 S1 and S2 have their feedthrough inputs tied to 0. Every partition's scan
