@@ -98,8 +98,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-
-# The ring reset port also feeds the two-flop synchronizer of the power-on decision in clk. Its
-# 2,250 ps input delay counts into that path, so the bound is that delay and one clk period, as
-# for the other crossings.
-set_max_delay 3250 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_clocks clk]

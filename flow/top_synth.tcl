@@ -18,7 +18,7 @@ read_slang --ignore-assertions --top mau_top --blackboxed-module mau_stage --bla
 hierarchy -check -top mau_top
 
 # Reset registers
-# The partitions' reset registers load the same value as core_rst_n, and the merge of equal cells
+# The partitions' reset registers load the same value as one another, and the merge of equal cells
 # would make one register of them again, so the registers of the reset pipelines are kept.
 yosys proc
 yosys setattr -set keep 1 {t:$dff} {n:*u_reset.*} %i

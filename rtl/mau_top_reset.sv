@@ -16,10 +16,14 @@ module mau_top_reset
   output logic ring_rst_n
 );
 
+  localparam int CORE_MATCH_STAGES = 5;
+
   logic core_first;
+  logic feed_rst_n;
   logic pin_rst_n;
   logic ring_first;
   logic ring_seen_n;
+  logic [CORE_MATCH_STAGES-1:0] core_match;
 
   always_ff @(posedge clk) begin
     core_first <= rst_n;
@@ -28,35 +32,38 @@ module mau_top_reset
 
   // Each partition takes its reset from a second-stage register of its own (stages 0 to 3, then
   // the hub), which the flow places next to the partition's pin. A single register reached all
-  // five pins across the die and was the top's worst path. All of them equal core_rst_n.
+  // five pins across the die and was the top's worst path. A power-on holds the partitions in
+  // reset too, so that their configuration registers are reset before the first packet enters.
   for (genvar k = 0; k <= STAGE_COUNT; k++) begin : g_partition
     always_ff @(posedge clk) begin
-      partition_rst_n[k] <= core_first;
+      partition_rst_n[k] <= core_first & config_rst_n;
     end
   end
 
   // The hub takes the reset three edges after the port, so credits it returns in between would
-  // reach a parser that has already cleared its count. We copy the partitions' reset pin register
-  // and keep in_credit low while any register of the pipeline holds a reset.
+  // reach a parser that has already cleared its count. We copy the partitions' reset register and
+  // its pin register and keep in_credit low while any register of the pipeline holds a reset.
   always_ff @(posedge clk) begin
-    pin_rst_n <= core_rst_n;
+    feed_rst_n <= core_first & config_rst_n;
+    pin_rst_n <= feed_rst_n;
   end
 
-  assign credit_enable = core_first & core_rst_n & pin_rst_n;
+  assign credit_enable = core_first & feed_rst_n & pin_rst_n;
 
   // Power-on decision
-  // The ring reset crosses into clk once, here, through two flops, and the core reset is compared
-  // after its own two registers. Both copies then show the ports as they stood at the same clk edge,
-  // so every node gets one decision, taken from the overlap at the ports.
+  // The ring reset crosses into clk once, here, from its first register, which follows the port by
+  // one cfg_clk period (5 ns). The core reset waits five more clk registers, so both copies show the
+  // ports as they stood at the same clk edge and every node gets one decision from their overlap.
   mau_sync u_sync_ring_reset (
     .clk(clk),
     .rst_n(1'b1),
-    .d(cfg_rst_n),
+    .d(ring_first),
     .q(ring_seen_n)
   );
 
   always_ff @(posedge clk) begin
-    config_rst_n <= core_rst_n | ring_seen_n;
+    core_match <= {core_match[CORE_MATCH_STAGES-2:0], core_rst_n};
+    config_rst_n <= core_match[CORE_MATCH_STAGES-1] | ring_seen_n;
   end
 
   for (genvar k = 0; k <= STAGE_COUNT; k++) begin : g_partition_config

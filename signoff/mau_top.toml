@@ -86,11 +86,6 @@ from = ["ring_head_rst_n_reg"]
 reason = "configuration reset into the clk domain through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["cfg_rst_n"]
-reason = "ring reset port into the clk domain through the two-flop synchronizer of the power-on decision"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_config.reg_address[*]_reg", "u_config.reg_wdata[*]_reg", "u_config.reg_write_reg"]
 reason = "held from the request until the acknowledge returns, and taken in clk only after the synchronized request"
