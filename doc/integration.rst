@@ -217,8 +217,11 @@ rule                       value
 =========================  =====================================================
 ``rst_n`` pulse            at least 2 ``clk`` cycles
 ``cfg_rst_n`` pulse        at least 3 ``cfg_clk`` cycles
-power-on                   both low together; only then do the configuration
-                           registers take their reset values
+power-on                   both low together at the ports for at least 2
+                           ``clk`` cycles; only then do the configuration
+                           registers of every node take their reset values
+resets apart               a reset that begins at least 1 ``clk`` cycle after
+                           the other has ended acts alone
 core reset alone           drops the packets in flight and the queue, keeps the
                            configuration, the action SRAMs and the banks
 ring reset alone           drops a frame on the ring, the pipeline runs on
@@ -229,10 +232,11 @@ credits                    the parser clears its count while ``rst_n`` is low,
 =========================  =====================================================
 
 Shorter pulses let packets or ring bytes that were in flight through
-(interface specification, "Reset pulses"). The bench's power-on holds both
-resets low for 100 ``clk`` cycles, releases ``cfg_rst_n`` at the next
-``cfg_clk`` edge and ``rst_n`` 8 ``clk`` cycles after the 100. No shorter
-overlap has been simulated.
+(interface specification, "Reset pulses"). A shorter overlap or gap than
+those in the table can go either way, because ``cfg_rst_n`` crosses into
+``clk`` through a synchronizer. After a power-on the partitions leave reset,
+and the credits come back, up to 11 ``clk`` cycles after the later of the two
+resets has ended.
 
 Configuration ring
 ------------------
@@ -251,9 +255,8 @@ cycles. No run gives that delay or the ring's round trip in cycles, so a
 controller must wait for the response rather than count cycles. A memory
 write through the hub (``MEM_WRITE``) is acknowledged once it has landed.
 A write to a SHARED bank entry is retried while the entry is reserved or
-waiting for a write. The plan ("Known limits") says that the interface gives
-the bound that the bench measures, but the interface specification gives no
-figure, so no bound on that wait can be quoted here.
+waiting for a write. The interface gives the bound that the bench holds,
+1,000 cycles, and none for every traffic.
 
 Scan
 ----
@@ -311,14 +314,17 @@ Known limits and open items
 
 Limits of the design (plan, "Known limits"):
 
-* The 12-bit arrival number wraps after 4,096 new packets, so a packet that
-  stays stale longer than that can leave out of order within its flow.
+* Arrival numbers are compared within half their range, so a packet that
+  stays stale while 2,048 or more newer packets arrive can leave out of
+  order within its flow.
 * A configuration write to a SHARED entry waits for the reservations and
   stale replays on that entry. The bench holds it to 1,000 cycles (interface
   specification, "Hub registers (node 4)"), and no bound is derived for
   every traffic.
-* A configuration reset does not cancel a ``MEM_WRITE`` that the hub has
-  already taken (interface specification, "Reset pulses").
+* A configuration reset stops the tries of a ``MEM_WRITE``: a try already on
+  its way may still land whole, so the cut write is done whole or not at
+  all, and it is never acknowledged (interface specification, "Reset
+  pulses").
 * The reset pulses must meet the minimums above.
 
 Open at this build (the project overview, "Open items", and sign-off's

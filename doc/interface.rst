@@ -60,14 +60,26 @@ come out of ``cfg_out`` as short frames. Pulses of the minimum length and
 longer behave as the plan's "Clocks, resets and modes" says, with an access
 in the first cycle after the pulse.
 
-A configuration reset does not cancel a ``MEM_WRITE`` that the hub has
-already taken, because the hub's bubble logic is in the ``clk`` domain and
-is reset only by ``rst_n``. The frame gets no answer, but the hub goes on
-sending bubbles until the entry is written, and each try carries what
-``MEM_DATA`` and ``MEM_WRITE`` hold at that moment. A ``MEM_WRITE`` frame after
-the reset therefore takes the pending bubble over, and the cut write is then
-never done. A controller that must cancel a write after a ring reset writes
-the entry's old value again with a new ``MEM_WRITE``.
+The two resets give a power-on, which also returns the configuration
+registers of every node to their reset values, when they are low together
+at the ports for at least 2 ``clk`` cycles. ``cfg_rst_n`` counts as low from
+the ``cfg_clk`` edge that drives it low to the one that drives it high. A
+reset that begins at least 1 ``clk`` cycle after the other has ended acts
+alone and keeps every node's configuration registers. With a shorter overlap
+or gap either can happen, because ``cfg_rst_n`` crosses into ``clk`` through a
+synchronizer. The top takes this decision once for every node. A power-on
+holds the partitions in core reset until their configuration registers are
+reset, so they leave it, and the hub returns its credits, up to 11 ``clk``
+cycles after the later of the two resets has ended instead of 3.
+
+A configuration reset cuts a ``MEM_WRITE`` that the hub has taken and not
+answered. The hub sends no further try of it once its node has seen the
+reset, and the frame gets no answer. A try that is already on its way may
+still land, whole and with the cut frame's address and data, so the cut
+write is either done or not done at all. A ``MEM_WRITE`` frame after the
+reset waits until that try has come back, then sends its own bubble and is
+answered once its own write has landed. A controller that needs the cut
+write done sends it again.
 
 PHV output
 ~~~~~~~~~~
@@ -202,7 +214,8 @@ bits       field     meaning
 
 A HOLD with data bit 0 set marks the entry waiting for its write; a HOLD
 with data bit 0 clear removes that mark without writing (plan, "State
-consistency", rule 4). All other data bits of a HOLD are 0.
+consistency", rule 4). It frees the entry on the edge it lands, so a read on
+that edge finds the entry free. All other data bits of a HOLD are 0.
 
 A word with bad parity is dropped by its target stage and sets that stage's
 sticky ``ring_parity`` status bit.
@@ -301,7 +314,8 @@ effect.
 Each node passes every byte that is not a request for itself after a fixed
 delay of a few cycles. It takes a request addressed to it off the ring and later sends a
 response frame with its own node number, the same address and the op below.
-A request for a node that does not exist comes back unchanged.
+A request for a node that does not exist comes back unchanged. A frame whose
+op is neither WRITE nor READ is passed on unchanged by every node.
 
 =====  ========  ==============================================================
 op     name      meaning
@@ -313,6 +327,9 @@ op     name      meaning
 0xA    BUSY      response: the node's core is in reset, nothing was done
 0xB    ERROR     response: no register at this address, nothing was done
 =====  ========  ==============================================================
+
+ACK, BUSY and ERROR carry 0 in bytes 3 to 6. A write to ``ID`` is
+acknowledged and changes nothing.
 
 A register write lands on one ``clk`` edge after the request's last byte and
 before its response leaves the node, and the interface does not fix which
@@ -326,8 +343,9 @@ Stage registers (nodes 0 to 3)
 address       name                reset  content
 ============  ==================  =====  =====================================
 0x0000        ``ID``              RO     0x5A00 0000 + stage_id
-0x0001        ``STATUS``          RW1C   bits 5:0 ``held_full`` per bank,
-                                         bit 8 ``ring_parity``
+0x0001        ``STATUS``          RW1C   bits 5:0 ``held_full`` per bank (a
+                                         stale read found no room for its
+                                         count), bit 8 ``ring_parity``
 0x0002        ``BANK_MODE``       0      bit b: bank b is SHARED
 0x0003        ``ACTION_SELECT``   8      bits 5:0: PHV byte of the action index
 0x0004        ``KEY_SELECT_LO``   see    key bytes 0 to 3, 6 bits each at
@@ -341,6 +359,8 @@ address       name                reset  content
 
 Key select k resets to PHV byte k. Hash row i of every bank resets to
 ``1 << (i mod 7)``. ``WINDOW[b]`` resets to W(stage_id) from the plan.
+``WINDOW[b]`` and ``HASH[b]`` exist for b below ``SALU_COUNT``, and the other
+addresses of their ranges answer ERROR.
 
 Hub registers (node 4)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -365,7 +385,9 @@ address       name                reset  content
 
 Tag select k resets to PHV byte k and tag hash row i to ``1 << (i mod 16)``.
 The ACK for ``MEM_WRITE`` comes after the write has landed. A bank write
-takes ``MEM_DATA[0]`` and ``MEM_DATA[1]`` as its 64-bit word.
+takes ``MEM_DATA[0]`` and ``MEM_DATA[1]`` as its 64-bit word. An action SRAM
+write takes address bits 5:0. A bank write whose bank is ``SALU_COUNT`` or
+more writes nothing. Both are acknowledged.
 
 A write to a SHARED entry that its flow keeps reserving waits for the
 reservations already on the entry (at most W(j) cycles) and for the replays

@@ -216,7 +216,9 @@ below are what the Murphi models check (``model/murphi``).
    holds a reservation with no HOLD sent yet, and goes stale with its slot
    empty, fills the slot with a HOLD for the reserved entry and marks the
    reservation held (``resv_held``). A HOLD marks the entry waiting for its
-   write in the held table of the reserved stage. The replay's WRITE to that
+   write in the held table of the reserved stage, which keeps one waiting
+   flag for every entry of the bank, so a mark always finds room. The
+   replay's WRITE to that
    entry clears the mark one edge after it writes the bank, so that a read on
    the write edge, which returns the old word, still finds the entry
    waiting. A replay that reaches stage 3's output with the
@@ -241,8 +243,10 @@ below are what the Murphi models check (``model/murphi``).
    An entry is held while its count is above zero or it is waiting for a
    write. With several stale packets on one entry, the entry stays held
    until the last of them has passed, and the queue replays them in the order
-   in which they went stale. When a held table is full, the hold is not
-   recorded and the bank's sticky ``held_full`` status bit is set.
+   in which they went stale. The counts take one of eight entries per bank.
+   When all eight are in use, a stale reader's count is not recorded and the
+   bank's sticky ``held_full`` status bit is set. The reader is still stale,
+   and only the protection of its replay against newer readers is lost.
 6. **Replay.** At stage 3's output, stale packets go to the hub queue and the
    rest leave. A replay passes the stages before its resume stage unchanged,
    so its earlier updates are applied exactly once, and is processed normally
@@ -273,11 +277,10 @@ below are what the Murphi models check (``model/murphi``).
    2^12, within half the range). A replay is therefore held behind an older
    packet of its flow that went stale again, and is never held by a newer
    one. Packets of a flow leave in arrival order, and the queue takes at most
-   one PHV per cycle, from its single stale input. The arrival number wraps
-   after 4,096 new packets, so a packet that stays stale for longer than
-   that can be ordered wrongly; its stale count is far beyond anything the
-   reserve of rule 8 allows in practice, and the bench checks order only
-   within that span.
+   one PHV per cycle, from its single stale input. Arrival numbers are
+   compared within half their range, so a packet that stays stale while
+   2,048 or more newer packets arrive can leave out of order within its
+   flow.
 8. **Queue reserve.** The hub withholds credits while the free queue entries
    are fewer than the packets that can still reach its stale input: those
    between its link output and its stale input (27 registers), the input
@@ -302,7 +305,10 @@ below are what the Murphi models check (``model/murphi``).
    keeps one mark, which the next try of the bubble renews or, once the
    bubble has reserved the entry, clears. A mark that is not renewed lapses
    after ``CONFIG_MARK_CYCLES`` (64) cycles, two loops, so a write that a
-   configuration reset drops leaves no entry marked. A bubble takes the next
+   configuration reset cuts leaves no entry marked. A configuration reset
+   stops the tries of a write: a try already on its way may still land
+   whole, so the cut write is done whole or not at all, and it is never
+   acknowledged (interface specification, "Reset pulses"). A bubble takes the next
    slot ahead of replays and new packets. Without the mark, a flow arriving
    at line rate kept its entry reserved on every try, and a counter reset
    waited until the flow stopped (``config_writes``). The hub acknowledges
@@ -312,7 +318,11 @@ below are what the Murphi models check (``model/murphi``).
 Known limits
 ~~~~~~~~~~~~
 
-* The arrival number wraps after 4,096 new packets (rule 7).
+* Arrival numbers are compared within half their range, so a packet that
+  stays stale while 2,048 or more newer packets arrive can leave out of
+  order within its flow (rule 7).
+* A packet that goes stale again has no latency bound; its wait depends on
+  the traffic on its entries.
 * A configuration write to a SHARED entry waits, after its first try, for
   the reservations already on the entry (at most W(j) cycles) and for the
   replays of stale packets that left a waiting mark on it. The second
@@ -323,9 +333,9 @@ Known limits
   of at least 3 ``cfg_clk`` cycles, because each partition's reset passes a
   register at its pin. Shorter pulses let packets or ring bytes in flight
   through (interface specification, "Reset pulses").
-* A configuration reset does not cancel a ``MEM_WRITE`` that the hub has
-  already taken. Its bubble is retried with the data registers as they stand,
-  and the next ``MEM_WRITE`` takes it over (interface specification, "Reset
+* A configuration reset stops the tries of a ``MEM_WRITE``: a try already on
+  its way may still land whole, so the cut write is done whole or not at
+  all, and it is never acknowledged (interface specification, "Reset
   pulses").
 
 Queue occupancy
@@ -653,10 +663,21 @@ the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain; both are
 synchronous to their clocks at the top's ports.
 
 The configuration registers live in the ``clk`` domain and take their reset
-values only when both resets are low together (power-on reset), with
-``cfg_rst_n`` seen through a synchronizer. A core reset drops every packet in flight, empties the queue and the input
+values only on a power-on reset, when both resets are low together. The top
+decides this once for every node. It takes ``cfg_rst_n`` into ``clk`` through
+a synchronizer from its first register, compares it with ``rst_n`` delayed to
+match, and passes the result to its head node and, on ``config_rst_n``, to
+every partition. A power-on also holds the partitions in core reset until
+their configuration registers are reset. The interface specification
+("Reset pulses") gives the overlap that makes a power-on.
+
+A core reset drops every packet in flight, empties the queue and the input
 buffer, clears reservations, holds and flow filters, and keeps the
-configuration registers, the action SRAMs and the bank contents. The hub
+configuration registers, the action SRAMs and the bank contents. The reset
+acts three edges after ``rst_n`` falls. A packet that leaves before then is
+delivered, but a ring word still on its way is dropped, so that packet's
+remote write can be lost, and a dropped packet's write that has already
+landed stays. The hub
 then returns the initial C credits. The parser clears its credit count on the
 same reset and sends only on credits returned after it. The top holds
 ``in_credit`` low while any register of its reset pipeline, or a partition's
@@ -672,15 +693,30 @@ RTL freeze
 ----------
 
 The partitions' RTL (``mau_pkg.sv``, ``mau_stage*.sv``, ``mau_hub*.sv``,
-``mau_cfg*.sv`` and the shared wrappers) was frozen at commit 598b8d2, the
-one that landed their first routed databases and sign-off runs. Two changes
-came after it, each to meet a rule of the interface that the frozen RTL
-broke, and each followed by a rebuild of both partitions from synthesis. Commit f31c987 added the
-stage's configuration mark, so that a configuration write to a SHARED entry
-lands within the bound of the interface under its own flow at line rate.
-Commit e9bee68 made the hub drop a PHV that arrives in the cycle of a
-returned credit, as the interface states. Any further change needs a reason
-from a report, a review finding or a failing test, and goes in as an ECO
-where the routed database allows it. The top's own RTL (``mau_top*.sv``)
-is frozen at commit 9c82940, which gave each partition a reset register of
-its own (run top_reset_01) and landed the top's first routed database.
+``mau_cfg*.sv`` and the shared wrappers) was first frozen at commit 598b8d2,
+the one that landed their first routed databases and sign-off runs, and the
+top's own RTL (``mau_top*.sv``) at commit 9c82940, which gave each partition
+a reset register of its own (run top_reset_01). Each later change met a rule
+of the interface or the plan that the frozen RTL broke, and each was
+followed by a rebuild of every level it touched from synthesis:
+
+==========================  ===============  ================================
+commit                      levels           change
+==========================  ===============  ================================
+f31c987                     stage            configuration mark, so that a
+                                             write to a SHARED entry lands
+                                             within the interface's bound
+e9bee68                     hub              a PHV in the cycle of a returned
+                                             credit is dropped
+ee02a08, 3c7e53a            stage, hub, top  one power-on decision in the
+                                             top, on ``config_rst_n``; a
+                                             waiting flag for every bank
+                                             entry; the tries of a cut
+                                             ``MEM_WRITE`` stop
+==========================  ===============  ================================
+
+The RTL of every level is frozen at commit 3c7e53a. Any further change needs
+a reason from a report, a review finding or a failing test. The flow's ECO
+stages (threshold-voltage swaps on the routed partitions and the top's
+routed repair) run in every build, so no ECO script or patch of an earlier
+layout is left over.

@@ -173,8 +173,9 @@ What is open:
   draw").
 - Models: `message_protocol` needs seven replays under the configuration mark
   against its bound of five (model checking, case 11).
-- A configuration reset does not cancel a `MEM_WRITE` that the hub has
-  already taken (interface, "Reset pulses"); this is stated, not changed.
+- A configuration reset stops the tries of a `MEM_WRITE`: a try already on
+  its way may still land whole, so the cut write is done whole or not at
+  all, and it is never acknowledged (interface, "Reset pulses").
 - Hold margins at FF are thin: +0.4 ps in the hub and +0.2 ps in the top
   (signoff_hub_13, signoff_top_12), +0.4 ps flat. They pass, but a small
   change of extraction or library would turn them.
