@@ -24,6 +24,8 @@ module mau_top_reset
   logic ring_first;
   logic ring_seen_n;
   logic [CORE_MATCH_STAGES-1:0] core_match;
+  logic config_late_n;
+  logic hold_rst_n;
 
   always_ff @(posedge clk) begin
     core_first <= rst_n;
@@ -32,19 +34,22 @@ module mau_top_reset
 
   // Each partition takes its reset from a second-stage register of its own (stages 0 to 3, then
   // the hub), which the flow places next to the partition's pin. A single register reached all
-  // five pins across the die and was the top's worst path. A power-on holds the partitions in
-  // reset too, so that their configuration registers are reset before the first packet enters.
+  // five pins across the die and was the top's worst path. A core reset holds the partitions until
+  // the power-on decision for it is known, and a power-on until their configuration registers are
+  // reset, so a packet never meets configuration that is about to be reset.
+  assign hold_rst_n = core_first & core_rst_n & (&core_match) & config_rst_n & config_late_n;
+
   for (genvar k = 0; k <= STAGE_COUNT; k++) begin : g_partition
     always_ff @(posedge clk) begin
-      partition_rst_n[k] <= core_first & config_rst_n;
+      partition_rst_n[k] <= hold_rst_n;
     end
   end
 
-  // The hub takes the reset three edges after the port, so credits it returns in between would
-  // reach a parser that has already cleared its count. We copy the partitions' reset register and
-  // its pin register and keep in_credit low while any register of the pipeline holds a reset.
+  // The hub takes the reset from these registers, so credits it returns before a reset reaches it
+  // would reach a parser that has already cleared its count. We copy the partitions' reset register
+  // and its pin register and keep in_credit low while any register of the pipeline holds a reset.
   always_ff @(posedge clk) begin
-    feed_rst_n <= core_first & config_rst_n;
+    feed_rst_n <= hold_rst_n;
     pin_rst_n <= feed_rst_n;
   end
 
@@ -64,6 +69,7 @@ module mau_top_reset
   always_ff @(posedge clk) begin
     core_match <= {core_match[CORE_MATCH_STAGES-2:0], core_rst_n};
     config_rst_n <= core_match[CORE_MATCH_STAGES-1] | ring_seen_n;
+    config_late_n <= config_rst_n;
   end
 
   for (genvar k = 0; k <= STAGE_COUNT; k++) begin : g_partition_config
