@@ -8,7 +8,15 @@ without easing a requirement. A second set of cases (R11 to R15) was raised
 later from the plan and the requirements, and a third (R16) by a directed
 bench run after RTL freeze. R17 to R22 come from a review of the straight-hop
 floorplan (run top_channels_02) by a reviewer who was given only the
-requirements and the plan with the change; that change is not adopted. Bench runs are named by their
+requirements and the plan with the change; that change is not adopted. R23
+to R26 come from a review of the power-on decision, the waiting flags and
+the cut ``MEM_WRITE`` (commits ee02a08 and 3c7e53a), again by a reviewer
+given only the requirements, the plan and the interface with those changes.
+The same review asked for seven missing rules (the hold mask of an uncounted
+read, the width of a count, which stale packets take one, configuration
+marks after a core reset, when a clearing HOLD is sent, the hubs' reset
+budgets and the exit time of a core reset), which the plan and the
+interface now give. Bench runs are named by their
 ``+test=`` argument; the status of each run is in the README.
 
 .. list-table::
@@ -201,3 +209,40 @@ requirements and the plan with the change; that change is not adopted. Bench run
      - minor
      - Open. Gate each second output set with the stage decode.
      - none yet
+   * - R23
+     - rst_n low for cycles 0 to 9 and cfg_rst_n driven low at cycle 8 is a
+       power-on, but the partitions left core reset at cycle 13, before the
+       top could see the ring reset through its first register and the
+       synchronizer. The hub would either reset again after returning
+       credits, leaving the parser with extra credits, or have its tag
+       configuration reset under a packet.
+     - serious
+     - The top holds the partitions in core reset until the decision for
+       every core reset is known, 9 edges after rst_n rises, and after a
+       power-on until the configuration registers are reset (11 edges).
+     - bench ``cfg_reset`` (power-on sweep); ``core_reset``
+   * - R24
+     - A core reset that drops the bubble of a MEM_WRITE after it has
+       written the action SRAM has no stated outcome: BUSY says that
+       nothing was done, and a MEM_WRITE after a cut one waits for a try
+       that the core reset dropped.
+     - serious
+     - Stated: the frame is answered BUSY, the write may have landed, and
+       the controller sends it again; the wait for a cut try also ends at a
+       core reset. BUSY's row says so.
+     - bench ``cfg_reset`` (cut writes)
+   * - R25
+     - Rule 5 called a waiting mark a hold and said that holds do not make a
+       replay at its resume stage stale, so a replay could reserve an entry
+       whose WRITE is on its way and overwrite it.
+     - minor
+     - Wording: only stale readers' counts are ignored at the resume
+       stage; waiting and configuration marks make the replay stale.
+     - bench ``consistency``
+   * - R26
+     - With ``held_full`` set, two stale readers of one entry whose counts
+       were not recorded do not keep it held until the last has replayed, as
+       the interface's table of meeting requests said.
+     - minor
+     - The table's row names that exception.
+     - none (wording)

@@ -210,7 +210,10 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
 Both are active low and must be driven synchronous to their own clock. Each
 passes two registers in the top and a register at every partition pin, so
-a partition leaves reset three edges after the port.
+a partition enters reset three edges after the port. The top holds the
+partitions in reset until it knows whether the reset was a power-on, so
+they leave a core reset 9 edges after ``rst_n`` rises and a power-on 11
+edges after the later of the two rises.
 
 =========================  =====================================================
 rule                       value

@@ -52,9 +52,9 @@ register at its pin, one edge after the registers in the top that feed it,
 and the configuration ring's tail register in the top is released two edges
 before the hub's ring output register is cleared. A shorter pulse lets a
 receiving register leave reset while its sender still holds a packet or a
-ring byte. After a 1-cycle ``rst_n`` pulse, up to one packet per partition
-edge that was in flight may leave after the reset, unchanged; credits, the
-queue and the configuration behave as after a longer pulse. After a 1- or
+ring byte. A 1-cycle ``rst_n`` pulse still holds the partitions in reset for
+the full time, so no packet in flight leaves after it, and credits, the queue
+and the configuration behave as after a longer pulse. After a 1- or
 2-cycle ``cfg_rst_n`` pulse, fragments of a frame that was on the ring may
 come out of ``cfg_out`` as short frames. Pulses of the minimum length and
 longer behave as the plan's "Clocks, resets and modes" says, with an access
@@ -67,19 +67,26 @@ the ``cfg_clk`` edge that drives it low to the one that drives it high. A
 reset that begins at least 1 ``clk`` cycle after the other has ended acts
 alone and keeps every node's configuration registers. With a shorter overlap
 or gap either can happen, because ``cfg_rst_n`` crosses into ``clk`` through a
-synchronizer. The top takes this decision once for every node. A power-on
-holds the partitions in core reset until their configuration registers are
-reset, so they leave it, and the hub returns its credits, up to 11 ``clk``
-cycles after the later of the two resets has ended instead of 3.
+synchronizer. The top takes this decision once for every node, and it holds
+the partitions in core reset until the decision is known and, after a
+power-on, until their configuration registers are reset. The partitions
+therefore leave a core reset 9 ``clk`` edges after ``rst_n`` rises, and a
+power-on 11 edges after the later of the two resets rises. The hub returns
+its credits after that.
 
 A configuration reset cuts a ``MEM_WRITE`` that the hub has taken and not
 answered. The hub sends no further try of it once its node has seen the
 reset, and the frame gets no answer. A try that is already on its way may
 still land, whole and with the cut frame's address and data, so the cut
 write is either done or not done at all. A ``MEM_WRITE`` frame after the
-reset waits until that try has come back, then sends its own bubble and is
-answered once its own write has landed. A controller that needs the cut
-write done sends it again.
+reset waits until that try has come back, or a core reset has dropped it,
+then sends its own bubble and is answered once its own write has landed. A
+controller that needs the cut write done sends it again.
+
+A core reset drops the bubble of a ``MEM_WRITE`` that the hub has taken and
+not answered, and the frame is answered BUSY. A try that passed its target
+stage before the reset acted may still have written the entry, so after such
+a BUSY the controller sends the write again.
 
 PHV output
 ~~~~~~~~~~
@@ -233,7 +240,8 @@ field           bits  meaning
 ``flow_tag``    16    flow tag computed by the hub
 ``arrival``     12    arrival number of a new packet, kept through replays
 ``hold_mask``   6     banks whose entries the packet holds at its resume
-                      stage (bit b for bank b)
+                      stage (bit b for bank b), set only where its count
+                      was recorded
 ``resv_valid``  1     the packet holds a reservation
 ``resv_stage``  2
 ``resv_bank``   3
@@ -325,6 +333,8 @@ op     name      meaning
 0x8    ACK       response: the write is done
 0x9    DATA      response: read data in bytes 3 to 6
 0xA    BUSY      response: the node's core is in reset, nothing was done
+                 (except by a ``MEM_WRITE`` that the reset cut, see "Reset
+                 pulses")
 0xB    ERROR     response: no register at this address, nothing was done
 =====  ========  ==============================================================
 
@@ -437,7 +447,9 @@ Reserving read at the window's last live edge       the reader is stale; a read
                                                     one edge later sees the new
                                                     word or the HOLD's mark
 Several stale packets on one entry                  held until the last of them
-                                                    has replayed past the stage
+                                                    has replayed past the stage,
+                                                    except those whose count
+                                                    found the held table full
 Two reserve bits in one packet                      the first (lowest stage, then
                                                     lowest bank) is taken
 Two remote-write bits in one packet                 the first is taken

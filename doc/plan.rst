@@ -221,32 +221,37 @@ below are what the Murphi models check (``model/murphi``).
    replay's WRITE to that
    entry clears the mark one edge after it writes the bank, so that a read on
    the write edge, which returns the old word, still finds the entry
-   waiting. A replay that reaches stage 3's output with the
+   waiting. A replay that reaches stage 3's output not stale, with the
    reservation held and its slot still empty, because no remote-write bit
    followed its resume stage, sends a HOLD with data bit 0 clear, which
    clears the mark without writing. A reservation is spent once its WRITE
    has been sent: later remote-write bits of the packet, on this pass or a
    replay, do nothing.
-5. **Holds of stale reads.** A packet that goes stale on a read marks held
-   every SHARED entry that it reads in that stage, not only the one whose
-   lookup hit. The held table counts the stale readers of each entry. The
-   packet carries a bank mask of its holds; its replay recomputes the
+5. **Holds of stale reads.** A packet that goes stale on a read (a window,
+   held or configuration-mark hit) marks held every SHARED entry that it
+   reads in that stage, not only the one whose lookup hit. A packet made
+   stale only by the flow filter holds nothing. The held table counts the
+   stale readers of each entry in 7 bits, more than the queue and the
+   packets in flight can reach. The packet carries a bank mask of the holds
+   that were counted; its replay recomputes the
    indices from its key, which a stale packet never changes, and decrements
    the counts when it reaches its resume stage (the stage of the holds),
    whatever it then reads. Holding only the entry that hit let a packet that
    reads two entries of one stage starve: each replay found the other entry
    reserved again.
-   At its resume stage a replay is not made stale by holds, its own or
-   others', only by reservations and write marks. Holds keep newer readers
+   At its resume stage a replay is not made stale by stale readers' counts,
+   its own or others', only by reservations, waiting marks and
+   configuration marks. Counts keep newer readers
    from starving a stale packet, and two replays that each saw the other's
-   hold would otherwise keep each other stale forever.
+   count would otherwise keep each other stale forever.
    An entry is held while its count is above zero or it is waiting for a
    write. With several stale packets on one entry, the entry stays held
    until the last of them has passed, and the queue replays them in the order
    in which they went stale. The counts take one of eight entries per bank.
    When all eight are in use, a stale reader's count is not recorded and the
    bank's sticky ``held_full`` status bit is set. The reader is still stale,
-   and only the protection of its replay against newer readers is lost.
+   its mask bit for that bank stays clear, and only the protection of its
+   replay against newer readers is lost.
 6. **Replay.** At stage 3's output, stale packets go to the hub queue and the
    rest leave. A replay passes the stages before its resume stage unchanged,
    so its earlier updates are applied exactly once, and is processed normally
@@ -603,7 +608,11 @@ stage ``phv_o``, ``ring_o``,         out 120      50 + 65, rounded up
 ``cfg_o``
 stage ``ft_o``                       out 550      the top's 500 at ``out_phv``
                                                   + 50 of buffer and wire
-stage resets, ``stage_id``           in 300       reset register and tree
+stage and hub ``rst_n``,              in 300       reset register and tree
+``cfg_rst_n``, ``stage_id``
+stage and hub ``config_rst_n``       in 600       a top register with no fixed
+                                                  place, a cycle from the
+                                                  top's decision
 hub ``in_*``                         in 450       the top's 400 + 50
 hub ``in_credit``                    out 500      the top's 450 + 50
 hub ``stale_i``, ``cfg_i``           in 130
@@ -667,12 +676,16 @@ values only on a power-on reset, when both resets are low together. The top
 decides this once for every node. It takes ``cfg_rst_n`` into ``clk`` through
 a synchronizer from its first register, compares it with ``rst_n`` delayed to
 match, and passes the result to its head node and, on ``config_rst_n``, to
-every partition. A power-on also holds the partitions in core reset until
-their configuration registers are reset. The interface specification
+every partition. The top holds the partitions in core reset until the
+decision for a core reset is known, so they leave it 9 edges after
+``rst_n`` rises, and after a power-on until their configuration registers
+are reset, 11 edges after the later reset rises. A packet therefore never
+meets configuration that is about to be reset. The interface specification
 ("Reset pulses") gives the overlap that makes a power-on.
 
 A core reset drops every packet in flight, empties the queue and the input
-buffer, clears reservations, holds and flow filters, and keeps the
+buffer, clears reservations, holds, configuration marks and flow filters,
+and keeps the
 configuration registers, the action SRAMs and the bank contents. The reset
 acts three edges after ``rst_n`` falls. A packet that leaves before then is
 delivered, but a ring word still on its way is dropped, so that packet's
