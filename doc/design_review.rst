@@ -14,7 +14,7 @@ the cut ``MEM_WRITE`` (commits ee02a08 and 3c7e53a), again by a reviewer
 given only the requirements, the plan and the interface with those changes.
 The same review asked for seven missing rules (the hold mask of an uncounted
 read, the width of a count, which stale packets take one, configuration
-marks after a core reset, when a clearing HOLD is sent, the hubs' reset
+marks after a core reset, when a clearing HOLD is sent, the partitions' reset
 budgets and the exit time of a core reset), which the plan and the
 interface now give. Bench runs are named by their
 ``+test=`` argument; the status of each run is in the README.
@@ -230,7 +230,7 @@ interface now give. Bench runs are named by their
      - Stated: the frame is answered BUSY, the write may have landed, and
        the controller sends it again; the wait for a cut try also ends at a
        core reset. BUSY's row says so.
-     - bench ``cfg_reset`` (cut writes)
+     - none yet
    * - R25
      - Rule 5 called a waiting mark a hold and said that holds do not make a
        replay at its resume stage stale, so a replay could reserve an entry
