@@ -152,9 +152,10 @@ leaves the choice to the user of the block:
 * Only the bits that a register defines are compared on a read, so the
   unused bits above each field are not checked. Stage ``STATUS`` is compared
   in bits 5:0 and 8. The ``held_full`` bits of banks that do not exist must
-  read 0, and so must every ``held_full`` and ``ring_parity`` bit in every
-  run, because no run holds more than eight entries of one bank and no ring
-  word is corrupted.
+  read 0, and so must every ``ring_parity`` bit in every run, because no ring
+  word is corrupted. Every ``held_full`` bit must read 0 as well, except in
+  the part of ``consistency`` that fills a held table on purpose, because no
+  other part holds more than eight entries of one bank.
 * After a core reset in mid-traffic, every entry that a dropped packet may
   have written is unknown, and the cases read only entries known before the
   reset. The top's ``SCRATCH`` and the hub's ``MEM_DATA`` and ``MEM_WRITE``
@@ -303,7 +304,7 @@ run                   packets  frames  run time
 ``config_writes``     4842     223     72 us
 ``local_interleave``  1155     917     155 us
 ``remote_stale``      320      65      12 us
-``consistency``       7347     312     79 us
+``consistency``       7405     366     89 us
 ====================  =======  ======  ========
 
 The interface sets a minimum reset pulse of 2 ``clk`` cycles for ``rst_n``
@@ -891,7 +892,7 @@ Directed cases at the edges of the state consistency rules:
 
 After the full held tables, and again at the end, one packet for every index
 reads it in every bank of every stage (all SHARED by then) and must leave
-after 30 cycles, so no hold or mark may be left in any held table. Three more
+after 30 cycles, so no hold or mark may be left in any held table. Four more
 parts follow between these checks:
 
 * stage 3's windows set above the planned 4 edges, 5 to 12 in turn for each
@@ -912,18 +913,51 @@ parts follow between these checks:
   flow at every distance from 1 to 32 slots. Each distance up to 31 meets the writer's reservation in another
   position of the window's shift register, so the compare of every position
   in every bank sees a matching reader, which must be replayed. The reader
-  32 slots behind must leave after 30 cycles and show the write.
+  32 slots behind must leave after 30 cycles and show the write;
+* HOLDs that land while the held table of stage 0's bank 0 is full. Stage
+  0's bank 1 leaves key byte 0 out of its hash, so that readers with one
+  index there spread over bank 0, and the banks of stages 2 and 3 are LOCAL.
+  A keeper reserves an entry h of bank 1, and eight readers of other flows
+  (``HELD_ENTRIES``) in the slots after the holder read h and an entry of
+  bank 0 of their own, so they go stale and fill the table until their
+  replays. The holder enters two slots after the keeper, reserves an entry e
+  of bank 0 and adds one to it. A blocker in the slot ahead has reserved e
+  in stage 1, so the holder goes stale there with its slot empty, and its
+  HOLD lands on the full table 32 edges after it entered. Its replay writes
+  e from stage 3. A writer 38 slots after the holder adds one to e with a
+  reservation and a remote write. It reads e while e is waiting, so it must
+  be replayed, and a probe 42 slots later must read both additions. Then
+  nine holders (``HELD_ENTRIES`` + 1) send HOLDs for nine entries while the
+  table is full, each with its own writer 45 slots behind, and every counter
+  is read after a drain. Stage 0's ``STATUS`` must be clear after the first
+  case, because the readers fit the table, the writer counts only after they
+  have left, and a mark is no count. After the second, bank 0 of stages 0 and
+  1 must both report ``held_full``, because the nine writers and the nine
+  holders are stale on nine entries at once there. Both bits are then
+  cleared.
 
 A probe of the windows outside the bench counted, over all twelve runs, the
 positions (0 to 29) whose compare saw a live reservation of the index being
-looked up. Before the last part it saw 105 of the 240 in the eight banks,
-and positions 24, 25, 26 and 28 in none. With it, all 240. A window whose
+looked up. Before the part with windows at 31 it saw 105 of the 240 in the
+eight banks, and positions 24, 25, 26 and 28 in none. With it, all 240. A window whose
 position 26 never matches passed all twelve runs before that part and now
 fails:
 
 .. code-block:: text
 
    BENCH FAIL consistency: packet 2256 left after 30 cycles, so it was not replayed, but the case makes it stale
+
+An RTL that drops a HOLD when the held table is full fails the last part.
+The writer is not stale, and its WRITE lands after the holder's, so the
+probe reads one addition (the second line with ``+keep_going``):
+
+.. code-block:: text
+
+   BENCH FAIL consistency: packet 7230 left after 30 cycles, so it was not replayed, but the case makes it stale
+   BENCH FAIL consistency: packet 7231 at edge 81866: word 4 is 00000000000003e9, expected 00000000000003ea
+
+With seven readers such an RTL passes the first case, because the HOLD finds
+a free entry, so the part needs ``HELD_ENTRIES`` readers.
 
 The run passes when every output and latency class matches.
 
