@@ -62,8 +62,9 @@ in the first cycle after the pulse.
 
 The two resets give a power-on, which also returns the configuration
 registers of every node to their reset values, when they are low together
-at the ports for at least 2 ``clk`` cycles. ``cfg_rst_n`` counts as low from
-the ``cfg_clk`` edge that drives it low to the one that drives it high. A
+at the ports for at least 2 ``clk`` cycles. Each reset is driven from rising
+edges of its own clock, within its input delay, and counts as low from the
+edge that drives it low to the edge that drives it high. A
 reset that begins at least 1 ``clk`` cycle after the other has ended acts
 alone and keeps every node's configuration registers. With a shorter overlap
 or gap either can happen, because ``cfg_rst_n`` crosses into ``clk`` through a

@@ -106,19 +106,26 @@ run. Three steps give a reset of an exact length. ``core_pulse N`` holds
 ``rst_n`` low for exactly N ``clk`` cycles and can start a frame at the first
 ring edge after it, whose answer the step then waits for. ``core_race N D``
 sends a register write, starts such a pulse D ``clk`` cycles after the
-write's first byte and then reads the register back. ``ring_pulse N L``
-cuts a frame L ring cycles after its first byte with a ``cfg_rst_n`` pulse
-of exactly N ring cycles, and the next frame's first byte comes in the first
-ring cycle after the pulse. The line also
-carries the cut frame's expected response, so that fragments of either can
-be recognized. ``expect_survivors`` and ``expect_strays`` report what a pulse
-below the minimum let through, and ``credit_race`` with
+write's first byte and then reads the register back. ``ring_pulse N L`` cuts
+a frame L ring cycles after its first byte with a ``cfg_rst_n`` pulse of
+exactly N ring cycles, and the next frame's first byte comes in the first
+ring cycle after the pulse. The line also carries the cut frame's expected
+response, so that fragments of either can be recognized. Two group numbers at
+its end make the cut frame and the next one configuration writes whose
+moments are taken from the ports, as for ``cfg_group``, where the cut write
+may also never be done. ``reset_overlap L K P`` pulls ``cfg_rst_n`` low for
+exactly 3 ring cycles and ``rst_n`` low for L ``clk`` cycles from the ``clk``
+edge K cycles after the ring reset's edge, each just after a rising edge of
+its own clock. P is 1 when the case expects a power-on. The step fails when
+the overlap lies where the interface leaves the outcome open, and then waits
+for the C credits. ``expect_survivors`` and ``expect_strays`` report what a
+pulse below the minimum let through, and ``credit_race`` with
 ``expect_credit_race`` brackets a reset after which the parser offers a PHV
 in the cycle of the first returned credit. ``section`` prints a heading, so
 that the last one before a failure names the part of the run.
-``alternates.txt`` (``config_writes`` only) lists how the outputs of a
-flow change with the moment at which a configuration write lands among its
-packets.
+``alternates.txt`` (``config_writes`` and ``cfg_reset``) lists how the
+outputs of a flow change with the moment at which a configuration write lands
+among its packets.
 
 Reference model
 ---------------
@@ -194,12 +201,11 @@ leaves the choice to the user of the block:
 * Writes to ``ID``, and memory writes to a bank that does not exist, are not
   defined, and no case makes one.
 * A ``MEM_WRITE`` whose frame a ring reset cuts after the hub has taken it
-  gets no answer, but the hub goes on sending its bubble until the write is
-  done, and each try carries what ``MEM_DATA`` and ``MEM_WRITE`` hold at that
-  moment. The next ``MEM_WRITE`` frame therefore takes the bubble over, and
-  the cut write is never done (interface specification, "Reset pulses"). The
-  cases cut only writes that store the value already there or that the next
-  frame takes over before their entry is free.
+  gets no answer. A try of its bubble that is already out may still land,
+  with the cut frame's own data, but the hub sends no further try. The next
+  ``MEM_WRITE`` frame waits until that try has come back and then sends its
+  own bubble. The cut write is therefore done whole or not at all, before the
+  next write is answered.
 * In ``queue_threshold``, a stale packet that finds the link register taken
   by a bubble is written to the queue. The queue's head register is refilled
   only by a dequeue, which waits for a cycle without an enqueue (plan, "Queue
@@ -300,7 +306,7 @@ run                   packets  frames  run time
 ``flow_hold``         4162     131     31 us
 ``queue_threshold``   5755     250     271 us
 ``core_reset``        2305     100     18 us
-``cfg_reset``         4558     1451    274 us
+``cfg_reset``         5390     1790    362 us
 ``config_writes``     4842     223     72 us
 ``local_interleave``  1155     917     155 us
 ``remote_stale``      320      65      12 us
@@ -323,6 +329,7 @@ reset            pulse        run                   check
 ``cfg_rst_n``    12 cycles    ``cfg_reset``         exact
 ``cfg_rst_n``    3 cycles     ``cfg_reset``         exact
 ``cfg_rst_n``    2, 1 cycles  ``cfg_reset``         below the minimum: stated outcome checked
+both             2 to 20, 3   ``cfg_reset``         power-on or not, outside the open band
 ===============  ===========  ====================  ==========================================
 
 workload
@@ -697,8 +704,8 @@ ends (``a fragment of 1 bytes (first 73) at edge 140920 is not part of the
 frame that the ring pulse cut``, 0x72 being the first byte of the cut frame
 for node 7).
 
-The run ends with a ring reset that cuts a ``MEM_WRITE`` while its bubble is
-being retried, which tests the lapse of the configuration mark. Bank 0 of
+A ring reset then cuts a ``MEM_WRITE`` while its bubble is being retried,
+which tests the lapse of the configuration mark. Bank 0 of
 stages 0, 1 and 2 is SHARED, and the windows of bank 0 in stages 1 and 2 are
 set to 31. A writer reserves an entry X of stage 0, adds one to it in PHV
 word 5, and sends that word back as its WRITE from stage 3. A packet of
@@ -712,33 +719,91 @@ entered.
 The ``MEM_WRITE`` of X is cut by a 3-cycle ring pulse 18 ring cycles after
 its first byte, just after the hub has taken it, and the packets are released
 14 ring cycles after that byte, so they keep their place against the frames.
-The bubble's first try comes 16 cycles after the writer's reservation and
-finds X reserved, and the next three find it waiting, so each of them renews
-the mark. The frame after the pulse is a ``MEM_WRITE`` of the spare action
-row, which the retried bubble carries from then on (see the points above).
-Nothing renews the mark on X after that, and X keeps the writer's value. A
-reader of another flow reads X 50 cycles after the last blocked try and 18
-cycles after the writer's WRITE landed, where only the mark can make it
-stale. The mark stands for 64 cycles after its last renewal, so the reader
-must be replayed and show the writer's value, and ``MEM_WRITE`` must then
-read back as the spare row. A probe of the mark outside the bench saw the
-last blocked try at edge 240724, the writer's WRITE at 240756, the reader's
-lookup at 240774 and the lapse at 240788. The part also passes with the cut
-17 to 20 ring cycles after the first byte.
+The bubble's first try leaves two cycles after the pulse and finds X
+reserved, and the hub sends no further try (see the points above), so nothing
+renews the mark on X. The frame after the pulse is a ``MEM_WRITE`` of the
+spare action row, whose own bubble goes once the cut try has come back. X
+keeps the writer's value. A reader of another flow reads X about 140 cycles
+after the pulse, 17 cycles after the writer's WRITE landed and well after
+the mark has lapsed, so the reader must leave after 30 cycles with the
+writer's value, and ``MEM_WRITE`` must then read back as the spare row. The
+part also passes with the cut 17 and 20 ring cycles after the first byte.
+Against the RTL before the repair of the cut write, the bubble was retried
+after the pulse until the next frame took it over, those tries renewed the
+mark, and the reader was replayed (``packet 4557 left 57 cycles after it
+entered, not the fixed 30``). Because the reader now comes after the lapse,
+a mark that lapses early no longer shows here, and the lapse-counter mutant
+under "Mutants" is not caught by this part any more.
 
-The bench build and the line-coverage build of the sign-off give the same
-result with ``+verilator+seed`` 1, 2, 3 and 7, and so does a build without
-``--x-initial unique`` (seed 1). The part once failed in the coverage build
-alone, on every seed (``word 6 is 00d0000000007ab0, expected
-0000000000007001``).
-The ring driver computed the release point in a variable declared with an
-initial value, which IEEE 1800 makes static and sets once at time zero, so
-the coverage build released the packets of every ring pulse at the cut
-frame's first byte. The writer then came 70 cycles early, the bubble's third
-try found X free and wrote the ``MEM_DATA`` words, and the reader saw them.
-The other build happened to evaluate the expression at each pulse. The
-variable is now assigned in a statement, and so is the one with which
-``core_pulse`` waits for its frame, which had never waited.
+The bench build and the line-coverage build of the sign-off gave the same
+result with ``+verilator+seed`` 1, 2, 3 and 7, and so did a build without
+``--x-initial unique`` (seed 1). With the reader's present expectation only
+the bench build was run again (seeds 1, 2, 3 and 7). The part once failed in
+the coverage build alone, on every seed (``word 6 is 00d0000000007ab0,
+expected 0000000000007001``). The ring driver computed the release point in a
+variable declared with an initial value, which IEEE 1800 makes static and
+sets once at time zero, so the coverage build released the packets of every
+ring pulse at the cut frame's first byte. The writer then came 70 cycles
+early, the bubble's third try found X free and wrote the ``MEM_DATA`` words,
+and the reader saw them. The other build happened to evaluate the expression
+at each pulse. The variable is now assigned in a statement, and so is the one
+with which ``core_pulse`` waits for its frame, which had never waited.
+
+Eight rounds then cut a ``MEM_WRITE`` of a SHARED counter that stale packets
+keep waiting, and the next frame is a ``MEM_WRITE`` of a second counter of
+the same bank. In each round the stage s (0 to 2), the banks and the cut's
+place (18 to 23 ring cycles after the first byte) are drawn from a seed of
+their own. Counter X of stage s is reserved there and written from stage s+1,
+where a LOCAL entry holding 1 adds itself to the old value that stage s put
+into PHV word 5. Flow Y reserves the entry of stage s+1's SHARED bank that X
+reads there, with that bank's window at 31, so X goes stale in stage s+1 with
+its slot empty and its HOLD keeps X waiting. Flows Z and Y2 do the same on
+the second counter. 100 packets enter at line rate (X 10%, Y 60%, Z 12%, Y2
+18%), and the ``MEM_WRITE`` of X starts after the first 30 with ``MEM_DATA``
+holding V. A 3-cycle ring pulse cuts it, the ``MEM_WRITE`` of Z follows in
+the first ring cycle after the pulse and must be answered ACK, and
+``MEM_DATA`` then changes to the controller's next data. Once the segment is
+drained, X and Z send two more packets each. Both writes are configuration
+writes whose moment the bench finds from the outputs. Z's counter must take V
+exactly once, before the acknowledge, and count on from it. X's counter takes
+V once, before the next frame is answered, or never, and no other outcome
+fits. With the seed of the case, the RTL before the repair went on retrying
+the cut bubble after the pulse, and once the next frame had rewritten
+``MEM_WRITE`` a try wrote Z's counter and answered that frame. The hub then
+sent a second bubble for the same frame, and a try of it carried the
+controller's new ``MEM_DATA`` word 0 with the old word 1:
+
+.. code-block:: text
+
+   BENCH FAIL cfg_reset: packet 4937 (output 3 of its flow) fits no moment of configuration write 7: with 2 ahead word 5 is 35a91ac57ec69d7a, expected 35a91ac59737ef70
+
+That RTL failed two of six seeds tried (7001 and 7002), and the repaired RTL
+passed all six. With the case's seed the repaired RTL did five of the cut
+writes and dropped three.
+
+The run ends with a sweep of both resets against each other
+(``reset_overlap``). Before each pair of pulses ``ACTION_SELECT`` of every
+stage holds 17, ``TAG_HASH`` word 3 holds 0x12345678 and ``SCRATCH`` holds
+0xdeadbeef, and all six are read back once the credits have returned. The
+bench starts ``rst_n`` 0.2 to 0.8 cycles after the ``clk`` edge that K counts
+from, which leaves at least 0.1 cycle to the edges of the open band at every
+point:
+
+===========  ============================  ============================
+``rst_n``    power-on (K)                  resets alone (K)
+===========  ============================  ============================
+2 cycles     0, 2, 5, 8, 11, 12            16, 17, 20, 23, 27
+15 cycles    0
+20 cycles    -18, -17, -14, -11, -8        -24, -23, -22
+===========  ============================  ============================
+
+The RTL before the repair reset nothing at K = 0 and 2 and, with the
+20-cycle ``rst_n``, at K = -18 and -17. It reset only the top's ``SCRATCH``
+at K = 5 to 11 and at K = -14 to -8, and every register at K = 16 to 27,
+where it must keep them.
+
+These parts lengthen the run from 274 to 362 us of simulated time and by
+about 3 s of wall time.
 
 config_writes
 ~~~~~~~~~~~~~
@@ -958,6 +1023,11 @@ probe reads one addition (the second line with ``+keep_going``):
 
 With seven readers such an RTL passes the first case, because the HOLD finds
 a free entry, so the part needs ``HELD_ENTRIES`` readers.
+
+The generator cannot write ``consistency`` at ``SALU_COUNT`` 6: the part with
+the full held tables was still searching for its keys after 32 minutes. The
+part with the full table's HOLDs was generated alone at ``SALU_COUNT`` 6,
+outside the bench's cases, and failed before the repair and passed after it.
 
 The run passes when every output and latency class matches.
 

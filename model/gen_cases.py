@@ -257,11 +257,15 @@ class Case:
     def start_traffic(self):
         self.snapshot = copy.deepcopy(self.model)
 
-    def group_write(self, flow, data, earliest, latest):
+    def group(self, flow, data, earliest, latest):
         """MEM_WRITE whose moment among the flow's packets is left open; the bench takes it from the ports. It is
         made after the flow's traffic, and the cases give it between the packets with serials earliest and latest."""
         group = Group(len(self.groups), flow, list(self.mem_data), data, earliest, latest, self.snapshot)
         self.groups.append(group)
+        return group
+
+    def group_write(self, flow, data, earliest, latest):
+        group = self.group(flow, data, earliest, latest)
         self.line(f"cfg_group {group.number} " + self.frame_text(NODE_HUB, OP_WRITE, MEM_WRITE, data))
         return group
 
@@ -1135,8 +1139,8 @@ def register_sweep(case):
 
 def cfg_reset(case):
     """A configuration reset alone while packets flow, and a frame in the first cycle after it. Then pulses of 3, 2
-    and 1 ring cycles."""
-    begin(case, 320000)
+    and 1 ring cycles, memory writes cut by a ring reset, and both resets against each other."""
+    begin(case, 480000)
     register_sweep(case)
     case.write(1, BANK_MODE, 1 << LAST)
     case.write(3, WINDOW_BASE + 1, 3)
@@ -1169,6 +1173,8 @@ def cfg_reset(case):
     case.drain(10000, reopen=False)
     short_ring_pulses(case, flows)
     shared = dropped_write(case)
+    shared |= cut_writes(case)
+    power_on_overlaps(case)
     case.status_checks()
     case.finish()
     case.check_private(allowed=shared)
@@ -1401,11 +1407,11 @@ def blocked_write(case):
 
 def dropped_write(case, lead=18):
     """A ring reset cuts a MEM_WRITE whose bubble is being retried on an entry that a stale writer keeps waiting, and
-    the next frame is a MEM_WRITE of a spare action row, so the entry's write is never done and nothing renews its
-    configuration mark. A reader of another flow comes about 50 cycles after the last blocked try, once the writer's
-    WRITE has landed, and only the mark can make it stale there. The packets are released lead - 4 ring cycles after
-    the cut frame's first byte (see the ring_pulse step), so they keep their place against the frames. Returns the
-    entries that several flows use."""
+    the next frame is a MEM_WRITE of a spare action row. The hub sends no try after the reset and the one that is out
+    finds the entry reserved, so the entry's write is never done and its configuration mark lapses. A reader of
+    another flow comes about 140 cycles after the cut, once the writer's WRITE has landed, and must not be stale. The
+    packets are released lead - 4 ring cycles after the cut frame's first byte (see the ring_pulse step), so they keep
+    their place against the frames. Returns the entries that several flows use."""
     held = HeldEntry(case, (1, 2), first_row=20)
     writer, blockers = held.flows("held")
     reader = held.sharing("marked", writer, 0)
@@ -1419,7 +1425,7 @@ def dropped_write(case, lead=18):
     case.send(blockers[1], NOP, gap=QUIET, latency=FIXED)
     record, shared = held.send(writer, blockers)
     case.send(reader, (held.probe_row, NOP, NOP, NOP), gap=150 - (case.slot - record.slot), strict=True,
-              latency=REPLAYED)
+              latency=FIXED)
 
     # The cut frame is written out by hand, because the model must not take its write
     cut = (f"{NODE_HUB:x} {OP_WRITE:x} {MEM_WRITE:04x} {(1 << 16) | entry:08x} "
@@ -1430,6 +1436,146 @@ def dropped_write(case, lead=18):
     case.read(NODE_HUB, MEM_WRITE)
     shared.add((0, 0, entry))
     return shared
+
+
+CUT_ROUNDS = 8
+CUT_SEED = 7001
+CUT_PACKETS = 100
+CUT_AFTER = 30
+CUT_LEADS = range(18, 24)
+CUT_FIRST_ROW = 30
+CUT_WORD = 5
+
+
+def cut_writes(case, rounds=CUT_ROUNDS, seed=CUT_SEED):
+    """Rounds in which a ring reset cuts a MEM_WRITE of a SHARED counter that stale packets keep waiting, and the next
+    frame is a MEM_WRITE of a second such counter in the same bank. Counter X of stage s is reserved at stage s and
+    written from stage s + 1, where a LOCAL entry holding 1 adds itself to the old value. Flow Y reserves the entry of
+    stage s + 1's SHARED bank that X reads there, so X goes stale in stage s + 1 with its slot empty and a HOLD keeps
+    X waiting, and flows Z and Y2 do the same on the second counter. The cut write is done whole with its own data or
+    not at all, and the next write lands once, with the same data, before its answer. After that answer MEM_DATA
+    changes, and each counter is read again once the segment is drained, so a later try shows. The rounds take their
+    own seed. Returns the entries that several flows use."""
+    saved = case.rng
+    case.rng = random.Random(seed)
+    shared = set()
+    case.line("section a ring reset cuts a MEM_WRITE, and the next MEM_WRITE waits for it")
+
+    # Counter rows for stage s by bank, and rows of stage s + 1 by its SHARED bank, for the counter flows and for
+    # the blockers
+    counter_row = {bank: CUT_FIRST_ROW + bank for bank in BANKS}
+    front_row = {bank: CUT_FIRST_ROW + BANK_COUNT + bank for bank in BANKS}
+    blocker_row = {bank: CUT_FIRST_ROW + 2 * BANK_COUNT + bank for bank in BANKS}
+    local_of = {bank: (bank + 1) % BANK_COUNT for bank in BANKS}
+    rows = {}
+    for stage in range(STAGE_COUNT):
+        for bank in BANKS:
+            if stage < STAGE_COUNT - 1:
+                rows[(stage, counter_row[bank])] = row(
+                    (bank, alu_slice(ADD, immediate=1, reserve=True, phv_word=CUT_WORD, phv_new=False)))
+            if stage > 0:
+                rows[(stage, front_row[bank])] = row(
+                    (bank, alu_slice(READ)), (local_of[bank], alu_slice(ADD, operand_word=CUT_WORD, remote_write=True)))
+                rows[(stage, blocker_row[bank])] = row((bank, alu_slice(READ, reserve=True, remote_write=True)))
+    case.program_rows(rows, init_banks=False)
+
+    for number in range(rounds):
+        stage = case.rng.randrange(STAGE_COUNT - 1)
+        bank = case.rng.choice(BANKS)
+        front = case.rng.choice(BANKS)
+        local = local_of[front]
+        modes = {stage: case.model.stages[stage].bank_mode | (1 << bank), stage + 1: 1 << front}
+        for place, mode in modes.items():
+            if case.model.stages[place].bank_mode != mode:
+                case.write(place, BANK_MODE, mode)
+
+        # The planned window at stage s, and the longest at stage s + 1, where a blocker anywhere in the last loop
+        # makes a counter packet stale and keeps its HOLD on the counter
+        windows = {(stage, bank): PLANNED_WINDOW[stage], (stage + 1, front): WINDOW_MAX - 1}
+        for (place, window_bank), window in windows.items():
+            if case.model.stages[place].window[window_bank] != window:
+                case.write(place, WINDOW_BASE + window_bank, window)
+        counter_rows = [NOP] * STAGE_COUNT
+        counter_rows[stage] = counter_row[bank]
+        counter_rows[stage + 1] = front_row[front]
+        blocker_rows = [NOP] * STAGE_COUNT
+        blocker_rows[stage + 1] = blocker_row[front]
+
+        # Counters X and Z, and the flows that keep them waiting
+        pairs = []
+        for name in ("x", "z"):
+            counter_flow = case.new_flow(f"cut{number}_{name}")
+            index = case.index(counter_flow.key, stage + 1, front)
+            blocker = case.new_flow(f"cut{number}_{name}_block", private=False,
+                                    accept=lambda key, index=index: case.index(key, stage + 1, front) == index)
+            pairs.append((counter_flow, blocker))
+            shared.add((stage + 1, front, index))
+        (x, y), (z, y2) = pairs
+        for flow in (x, z):
+            case.program_entry(stage + 1, local, case.index(flow.key, stage + 1, local), 1)
+        for flow in (x, z):
+            case.program_entry(stage, bank, case.index(flow.key, stage, bank), case.rng.getrandbits(24))
+        first_value, next_value = case.rng.getrandbits(64), case.rng.getrandbits(64)
+        case.mem_words([first_value & 0xFFFFFFFF, first_value >> 32] + case.mem_data[2:])
+
+        # The packets of the round, and each counter once more after the drain, are made first, so that the model
+        # takes the next frame's write behind all of them
+        case.start_traffic()
+        first = len(case.records)
+        mix = [x] * 10 + [y] * 60 + [z] * 12 + [y2] * 18
+        for packet in range(CUT_PACKETS):
+            flow = case.rng.choice(mix)
+            case.send(flow, tuple(counter_rows if flow in (x, z) else blocker_rows), gap=QUIET if packet == 0 else 1)
+        storm_end = len(case.records)
+        for flow in (x, z, x, z):
+            case.send(flow, tuple(counter_rows), gap=QUIET)
+
+        # The cut frame is written out by hand, because the model must not take its write
+        cut_data = (1 << 16) | (bank << 10) | (stage << 8) | case.index(x.key, stage, bank)
+        next_data = (1 << 16) | (bank << 10) | (stage << 8) | case.index(z.key, stage, bank)
+        cut = case.group(x, cut_data, first, len(case.records))
+        after = case.group(z, next_data, first, len(case.records))
+        cut_text = (f"{NODE_HUB:x} {OP_WRITE:x} {MEM_WRITE:04x} {cut_data:08x} "
+                    f"{NODE_HUB:x} {OP_ACK:x} {MEM_WRITE:04x} {0:08x} {0:08x}")
+        case.line(f"release {storm_end}")
+        case.line(f"wait_sent {first + CUT_AFTER}")
+        case.line(f"ring_pulse {RING_PULSE_MINIMUM} {case.rng.choice(CUT_LEADS)} {storm_end} {cut_text} "
+                  f"{case.frame_text(NODE_HUB, OP_WRITE, MEM_WRITE, next_data)} {cut.number} {after.number}")
+        case.mem_words([next_value & 0xFFFFFFFF, next_value >> 32] + case.mem_data[2:])
+        case.line("drain 20000")
+        case.line(f"release {len(case.records)}")
+        case.line("drain 3000")
+    case.rng = saved
+    return shared
+
+
+# Core reset pulses against the 3-cycle ring reset, as (cycles low, clk cycles from the ring reset's edge): a
+# power-on where they overlap by 2 cycles or more, two resets alone where they are 1 cycle or more apart. The bench
+# starts rst_n 0.2 to 0.8 cycles after the edge that the offset counts from.
+POWER_ON_OVERLAPS = [(2, offset) for offset in (0, 2, 5, 8, 11, 12)] + [(15, 0)]
+POWER_ON_OVERLAPS += [(20, offset) for offset in (-18, -17, -14, -11, -8)]
+RESET_ALONE = [(2, offset) for offset in (16, 17, 20, 23, 27)] + [(20, offset) for offset in (-24, -23, -22)]
+
+
+def power_on_overlaps(case):
+    """Both resets at many distances. Before each pair ACTION_SELECT of every stage, a TAG_HASH word and SCRATCH hold
+    written values, and they are read back after it: reset values after a power-on, the written values after resets
+    alone."""
+    case.line("section power-on from overlapping resets")
+    points = [(low, offset, True) for low, offset in POWER_ON_OVERLAPS]
+    points += [(low, offset, False) for low, offset in RESET_ALONE]
+    places = [(stage, ACTION_SELECT, 17) for stage in range(STAGE_COUNT)]
+    places += [(NODE_HUB, TAG_HASH_BASE + 3, 0x12345678), (NODE_TOP, TOP_SCRATCH, 0xDEADBEEF)]
+    for low, offset, power_on in sorted(points, key=lambda point: (point[0], point[1])):
+        for node, address, value in places:
+            if case.model.read(node, address)[0] != value:
+                case.write(node, address, value)
+        case.line(f"reset_overlap {low} {offset} {int(power_on)}")
+        if power_on:
+            case.model.power_on()
+        for node, address, _ in places:
+            case.read(node, address)
+    case.mem_data = list(case.model.hub.mem_data)
 
 
 def crossbar_sweep(case, ops):

@@ -458,6 +458,13 @@ class Segment:
             row = sum(words[w] << (32 * w) for w in range(8))
             stage.action[address] = row & ROW_MASK
 
+    def power_on(self):
+        """Both resets together: every configuration register takes its reset value, memories are kept."""
+        for stage in self.stages:
+            stage.reset_registers()
+        self.hub.reset_registers()
+        self.scratch = 0
+
     def core_reset(self, uncertain):
         """Configuration and memories are kept. What a dropped packet may have written becomes unknown."""
         for packet in uncertain:

@@ -47,6 +47,8 @@ module mau_tb;
   // Segment and its neighbours
   logic rst_n = 1'b0;
   logic cfg_rst_n;
+  logic controller_rst_n;
+  logic overlap_rst_n = 1'b1;
   logic in_phv_valid;
   logic [mau_pkg::PHV_BITS-1:0] in_phv_data;
   logic in_credit;
@@ -91,9 +93,12 @@ module mau_tb;
     .out_phv_data(out_phv_data)
   );
 
+  // The ring controller's own resets, and the one that reset_overlap places against rst_n
+  assign cfg_rst_n = controller_rst_n & overlap_rst_n;
+
   mau_tb_ring ring (
     .cfg_clk(cfg_clk),
-    .cfg_rst_n(cfg_rst_n),
+    .cfg_rst_n(controller_rst_n),
     .cfg_in_valid(cfg_in_valid),
     .cfg_in_data(cfg_in_data),
     .cfg_out_valid(cfg_out_valid),
@@ -287,6 +292,89 @@ module mau_tb;
     read.busy_allowed = 1'b0;
     read.aligned = 1'b0;
     ring_request(read);
+  endtask
+
+  // Both resets against each other. Each changes 10 ps after a rising edge of its own clock, as a synchronous reset
+  // does, because the segment decides a power-on from the levels that those edges sample. cfg_rst_n is low for
+  // exactly three ring cycles from an edge chosen so that the next clk edge comes 0.2 to 0.8 cycles later, and rst_n
+  // for low cycles from the clk edge offset cycles after that one.
+  localparam int OVERLAP_LEAD = 6;
+  localparam real OVERLAP_LAG_LOW = 0.2;
+  localparam real OVERLAP_LAG_HIGH = 0.8;
+  localparam real OVERLAP_MARGIN = 0.1;
+  localparam realtime OVERLAP_HOLD = 10ps;
+
+  // Time from a moment to the next rising edge of clk, in clk cycles
+  function automatic real lag_to_rising_clk(real moment_ns);
+    real position = moment_ns / period_ns - 0.5;
+    return $ceil(position) - position;
+  endfunction
+
+  function automatic real overlap_cycles(real ring_fall, real ring_rise, real core_fall, real core_rise, real shift);
+    real fall = core_fall + shift * period_ns;
+    real rise = core_rise + shift * period_ns;
+    return ((ring_rise < rise ? ring_rise : rise) - (ring_fall > fall ? ring_fall : fall)) / period_ns;
+  endfunction
+
+  task automatic reset_overlap(int low, int offset, bit power_on);
+    real ring_start, core_start, ring_fall, ring_rise, core_fall, core_rise, overlap, early, late;
+    bit measured;
+    string expected;
+    if (next_to_send < released || missing(released) > 0 || requests.size() != 0) begin
+      fail("the resets of reset_overlap need a drained segment and an idle ring");
+    end
+    short_pulse = 0;
+    @(posedge cfg_clk);
+    while (lag_to_rising_clk($realtime / 1ns + OVERLAP_LEAD * CFG_PERIOD_NS) < OVERLAP_LAG_LOW
+           || lag_to_rising_clk($realtime / 1ns + OVERLAP_LEAD * CFG_PERIOD_NS) >= OVERLAP_LAG_HIGH) begin
+      @(posedge cfg_clk);
+    end
+    ring_start = $realtime / 1ns + OVERLAP_LEAD * CFG_PERIOD_NS;
+    core_start = ring_start + (lag_to_rising_clk(ring_start) + offset) * period_ns;
+    if (core_start <= $realtime / 1ns) fail($sformatf("reset_overlap cannot start rst_n %0d cycles ahead", -offset));
+    fork
+      begin
+        repeat (OVERLAP_LEAD) @(posedge cfg_clk);
+        #(OVERLAP_HOLD) overlap_rst_n = 1'b0;
+        ring_fall = $realtime / 1ns;
+        repeat (RING_PULSE_MINIMUM) @(posedge cfg_clk);
+        #(OVERLAP_HOLD) overlap_rst_n = 1'b1;
+        ring_rise = $realtime / 1ns;
+      end
+      begin
+        while ($realtime / 1ns < core_start - 0.25 * period_ns) @(posedge clk);
+        #(OVERLAP_HOLD) rst_n = 1'b0;
+        core_fall = $realtime / 1ns;
+        repeat (low) @(posedge clk);
+        #(OVERLAP_HOLD) rst_n = 1'b1;
+        core_rise = $realtime / 1ns;
+      end
+    join
+    @(negedge clk);
+
+    // Overlap in clk cycles, negative for a gap. The interface leaves the outcome open between 2 cycles of overlap
+    // and 1 of gap, so it must not change with rst_n shifted by the margin either way.
+    overlap = overlap_cycles(ring_fall, ring_rise, core_fall, core_rise, 0.0);
+    early = overlap_cycles(ring_fall, ring_rise, core_fall, core_rise, -OVERLAP_MARGIN);
+    late = overlap_cycles(ring_fall, ring_rise, core_fall, core_rise, OVERLAP_MARGIN);
+    measured = early >= 2.0 - 1e-6 && late >= 2.0 - 1e-6;
+    expected = "resets alone";
+    if (power_on) expected = "power-on";
+    $display("%s: %0d-cycle core reset %0d cycles from the ring reset's edge, overlap %0.2f cycles, %s", test_name, low,
+             offset, overlap, expected);
+    if (!measured && (early > -1.0 + 1e-6 || late > -1.0 + 1e-6)) begin
+      fail($sformatf("an overlap of %0.2f cycles is where the interface leaves the outcome open", overlap));
+    end else if (measured != power_on) begin
+      fail($sformatf("an overlap of %0.2f cycles does not give the %s that the case expects", overlap, expected));
+    end
+
+    // Frames go only once every credit is back
+    begin
+      longint stop;
+      stop = cycle + 200;
+      while (parser_credits < CREDITS && cycle < stop) @(negedge clk);
+      if (parser_credits < CREDITS) fail($sformatf("%0d credits came back after reset_overlap, not %0d", parser_credits, CREDITS));
+    end
   endtask
 
   // Figures
@@ -684,22 +772,39 @@ module mau_tb;
         end
         "ring_pulse": begin
           frame_t frame;
-          int low, lead, total;
-          if ($sscanf(line, "%s %d %d %d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", command, low, lead, total,
-                      ring_pulse_abort.node, ring_pulse_abort.op, ring_pulse_abort.address, ring_pulse_abort.data,
-                      ring_pulse_abort.rsp_node, ring_pulse_abort.rsp_op, ring_pulse_abort.rsp_address,
-                      ring_pulse_abort.rsp_data, ring_pulse_abort.rsp_mask,
-                      frame.node, frame.op, frame.address, frame.data, frame.rsp_node, frame.rsp_op, frame.rsp_address,
-                      frame.rsp_data, frame.rsp_mask) != 22) begin
+          int low, lead, total, cut_group, next_group;
+          bit grouped;
+
+          // Two more fields give the groups of the cut write and of the next frame
+          cut_group = -1;
+          next_group = -1;
+          grouped = $sscanf(line, "%s %d %d %d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %d %d", command, low,
+                            lead, total, ring_pulse_abort.node, ring_pulse_abort.op, ring_pulse_abort.address,
+                            ring_pulse_abort.data, ring_pulse_abort.rsp_node, ring_pulse_abort.rsp_op,
+                            ring_pulse_abort.rsp_address, ring_pulse_abort.rsp_data, ring_pulse_abort.rsp_mask,
+                            frame.node, frame.op, frame.address, frame.data, frame.rsp_node, frame.rsp_op,
+                            frame.rsp_address, frame.rsp_data, frame.rsp_mask, cut_group, next_group) == 24;
+          if (!grouped && $sscanf(line, "%s %d %d %d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", command, low,
+                                  lead, total, ring_pulse_abort.node, ring_pulse_abort.op, ring_pulse_abort.address,
+                                  ring_pulse_abort.data, ring_pulse_abort.rsp_node, ring_pulse_abort.rsp_op,
+                                  ring_pulse_abort.rsp_address, ring_pulse_abort.rsp_data, ring_pulse_abort.rsp_mask,
+                                  frame.node, frame.op, frame.address, frame.data, frame.rsp_node, frame.rsp_op,
+                                  frame.rsp_address, frame.rsp_data, frame.rsp_mask) != 22) begin
             fail($sformatf("unreadable line: %s", line));
           end
-          frame.group = -1;
+          frame.group = next_group;
+          ring_pulse_group = cut_group;
           frame.busy_allowed = 1'b0;
           frame.aligned = 1'b0;
           ring_pulse_lead = lead;
           ring_pulse_release = total;
           ring_pulse_length = low;
           ring_request(frame);
+        end
+        "reset_overlap": begin
+          int low, offset, power_on;
+          if ($sscanf(line, "%s %d %d %d", command, low, offset, power_on) != 4) fail($sformatf("unreadable line: %s", line));
+          reset_overlap(low, offset, power_on[0]);
         end
         "section": begin
           string title;

@@ -116,6 +116,10 @@ package mau_tb_pkg;
   int ring_pulse_release = 0;
   frame_t ring_pulse_abort;
 
+  // A cut MEM_WRITE whose moment among its flow's packets the bench takes from the ports, as for a group, and
+  // which may also never be done
+  int ring_pulse_group = -1;
+
   // Below the minimum pulse: what the interface still allows, counted per pulse
   localparam int CORE_PULSE_MINIMUM = 2;
   localparam int RING_PULSE_MINIMUM = 3;
@@ -204,10 +208,11 @@ package mau_tb_pkg;
     return count;
   endfunction
 
-  // Keep only the moments of the write from low to high packets of the flow ahead of it
-  function automatic void group_bound(int group, int low, int high, string why);
+  // Keep only the moments of the write from low to high packets of the flow ahead of it. A write that may never be
+  // done also keeps the last moment, behind every packet of the flow.
+  function automatic void group_bound(int group, int low, int high, string why, bit or_never = 0);
     for (int ahead = group_first[group]; ahead <= group_last[group]; ahead++) begin
-      if (ahead < low || ahead > high) group_alive[group][ahead] = 0;
+      if ((ahead < low || ahead > high) && !(or_never && ahead == group_last[group])) group_alive[group][ahead] = 0;
     end
     if (group_alive_count(group) == 0) begin
       fail($sformatf("configuration write %0d: %s leaves no moment for it (%0d to %0d of its flow's packets ahead, generated %0d to %0d)",

@@ -157,6 +157,8 @@ module mau_tb_ring #(
   // Requests from the sequencer, one at a time. A frame of a configuration write under traffic marks the
   // first and last moments at which the write can land among its flow's packets.
   initial begin
+    int cut_group;
+    cut_group = -1;
     @(negedge cfg_clk);
     while (por_active) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
@@ -188,6 +190,13 @@ module mau_tb_ring #(
 
         // The abort frame may be answered if the pulse comes after its response is out
         frames_expected++;
+        cut_group = ring_pulse_group;
+        ring_pulse_group = -1;
+        if (cut_group >= 0) begin
+          group_start_edge[cut_group] = cycle;
+          group_min[cut_group] = flow_seen[group_tag[cut_group]];
+          group_bound(cut_group, group_min[cut_group], group_last[cut_group], "the flow's packets out before the frame");
+        end
         for (int index = 0; index < ring_pulse_lead; index++) begin
           if (index == release_at) released = ring_pulse_release;
           cfg_in_valid = index < 7;
@@ -236,6 +245,16 @@ module mau_tb_ring #(
         group_ack_edge[frame.group] = cycle;
         group_max[frame.group] = flow_sent[group_tag[frame.group]];
         group_bound(frame.group, group_min[frame.group], group_max[frame.group], "the flow's packets sent before the acknowledge");
+      end
+
+      // A cut write that is done at all lands before the next frame is answered, because that frame's write waits
+      // for the cut write's try to come back
+      if (cut_group >= 0) begin
+        group_ack_edge[cut_group] = cycle;
+        group_max[cut_group] = flow_sent[group_tag[cut_group]];
+        group_bound(cut_group, group_min[cut_group], group_max[cut_group],
+                    "the flow's packets sent before the answer to the next frame", 1'b1);
+        cut_group = -1;
       end
       void'(requests.pop_front());
       requests_done++;
