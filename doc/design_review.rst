@@ -230,7 +230,7 @@ interface now give. Bench runs are named by their
      - Stated: the frame is answered BUSY, the write may have landed, and
        the controller sends it again; the wait for a cut try also ends at a
        core reset. BUSY's row says so.
-     - none yet
+     - bench ``core_reset`` (raced and retried ``MEM_WRITE`` parts)
    * - R25
      - Rule 5 called a waiting mark a hold and said that holds do not make a
        replay at its resume stage stale, so a replay could reserve an entry

@@ -106,7 +106,12 @@ run. Three steps give a reset of an exact length. ``core_pulse N`` holds
 ``rst_n`` low for exactly N ``clk`` cycles and can start a frame at the first
 ring edge after it, whose answer the step then waits for. ``core_race N D``
 sends a register write, starts such a pulse D ``clk`` cycles after the
-write's first byte and then reads the register back. ``ring_pulse N L`` cuts
+write's first byte and then reads the register back. ``core_race_write N D G``
+does the same with a ``MEM_WRITE`` that is configuration write G, whose moment
+the outputs of its flow give. After an ACK the write must have landed ahead
+of every packet of the flow, and after a BUSY it may also never have been
+done. ``expect_memory_races`` fails unless such writes were answered both
+ways since the last check. ``ring_pulse N L`` cuts
 a frame L ring cycles after its first byte with a ``cfg_rst_n`` pulse of
 exactly N ring cycles, and the next frame's first byte comes in the first
 ring cycle after the pulse. The line also carries the cut frame's expected
@@ -123,9 +128,13 @@ pulse below the minimum let through, and ``credit_race`` with
 ``expect_credit_race`` brackets a reset after which the parser offers a PHV
 in the cycle of the first returned credit. ``section`` prints a heading, so
 that the last one before a failure names the part of the run.
-``alternates.txt`` (``config_writes`` and ``cfg_reset``) lists how the
-outputs of a flow change with the moment at which a configuration write lands
-among its packets.
+``ring_core_pulse N L`` cuts a frame as ``ring_pulse`` does but sends no frame
+after the ring pulse. A core pulse follows a given number of ``clk`` cycles
+after the ring pulse ends, and the next frame starts at the first ring edge
+after the core pulse and must be answered exactly. ``alternates.txt``
+(``config_writes``, ``cfg_reset`` and ``core_reset``) lists how the outputs of
+a flow change with the moment at which a configuration write lands among its
+packets.
 
 Reference model
 ---------------
@@ -305,7 +314,7 @@ run                   packets  frames  run time
 ``replay_order``      12688    70      28 us
 ``flow_hold``         4162     131     31 us
 ``queue_threshold``   5755     250     271 us
-``core_reset``        2305     100     18 us
+``core_reset``        2401     224     70 us
 ``cfg_reset``         5390     1790    362 us
 ``config_writes``     4842     223     72 us
 ``local_interleave``  1155     917     155 us
@@ -627,6 +636,45 @@ per partition edge (0)``), and on a copy of the RTL whose stage input
 register flips PHV bit 256 in the cycle after its own reset ends
 (``packet 1871 survived a short core pulse changed: word 4 is
 b2ae4ac2dc4ab617, and its stages leave it at b2ae4ac2dc4ab616``).
+
+Then ``MEM_WRITE`` frames race 2-cycle core pulses (``core_race_write``) with
+the segment idle: action row 50 of stages 1 and 3 in turn, the last bank's
+LOCAL entry of stages 2 and 3 in turn, and stage 0's SHARED entry, 14 trials
+each. The pulse starts 60, 84 to 128 (every 4) and 200 cycles after the
+frame's first byte. The hub takes the frame about 91 cycles after that byte,
+and the bubble reaches stage 0 six cycles later and stage 3 24 cycles later,
+so the pulses fall before the access, across the bubble's pass and after the
+answer. Each trial writes new data, and two packets of a new flow then use
+the row or read the entry. After an ACK they must see the new data, after a
+BUSY the new or the old data, and a second ``MEM_WRITE`` of the same data
+then makes the row or entry known again. The current RTL answers BUSY from 84 to
+116 cycles and ACK otherwise. Five writes answered BUSY had landed (the
+action rows at 104, 112 and 116, the LOCAL entries at 112 and 116), and none
+of the SHARED ones, whose ring WRITE is sent from stage 3.
+
+The run ends with two rounds in which a ring pulse cuts a ``MEM_WRITE`` of an
+entry X of stage 0 that a stale writer keeps waiting (the writer and blockers
+of the last part of ``cfg_reset``), 22 and 24 ring cycles after the frame's
+first byte. The first try has been retried once and the second is on its
+way when a 2-cycle core pulse starts 5 ``clk`` cycles after the ring pulse
+ends and drops it (seen with a probe of the hub's bubble, outside the
+bench). The packets in flight are dropped too. The next frame, a
+``MEM_WRITE`` of another flow's entry of the same bank, must be answered ACK.
+``MEM_DATA`` word 0 then changes, and a packet of that flow must read the
+data of the acknowledged write.
+
+These parts lengthen the run from 18 to 70 us of simulated time and from
+about 0.5 to 1.9 s of wall time on a loaded machine. On the RTL before the
+repairs, the raced writes pass and both rounds fail, because a ring pulse and
+a core pulse a few cycles apart reset the configuration there and the next
+write stores zeros (``packet 2394 at edge 68112: word 6 is 0000000000000000, expected
+ec4679f2ebb8f47d``). A copy of the RTL whose hub answers a dropped
+``MEM_WRITE`` as done fails the raced writes (``packet 2311 (output 0 of its
+flow) fits no moment of configuration write 3: with 0 ahead word 6 is
+0000000000001001, expected 0000000000001003``). Copies whose hub keeps
+waiting after a core reset for a dropped try, or for a cut try, leave the
+next ``MEM_WRITE`` unanswered (``no response to the frame for node 4, address
+0210 within 4000 ring cycles``).
 
 cfg_reset
 ~~~~~~~~~

@@ -1078,9 +1078,11 @@ def core_reset(case):
     case.read(0, BANK_MODE)
     case.read(2, WINDOW_BASE + LAST)
     short_core_pulses(case, kept, busy, counters, later)
+    raced_memory_writes(case)
+    shared = retried_write_reset(case)
     case.status_checks()
     case.finish()
-    case.check_private()
+    case.check_private(allowed=shared)
 
 
 def registers():
@@ -1959,6 +1961,7 @@ def full_held_tables(case):
 RACE_OFFSETS = range(46, 66)
 RACE_TRAFFIC_OFFSET = 55
 PULSE_LENGTHS = (3, 2, 1)
+CORE_PULSE_MINIMUM = 2
 RING_PULSE_MINIMUM = 3
 
 
@@ -2059,6 +2062,112 @@ def short_core_pulses(case, kept, busy, counters, later):
             case.line("expect_survivors")
         case.read(0, BANK_MODE)
         case.read(2, WINDOW_BASE + LAST)
+
+
+MEMORY_RACE_OFFSETS = (60,) + tuple(range(84, 129, 4)) + (200,)
+MEMORY_RACE_ROW = 50
+MEMORY_READ_ROW = 51
+MEMORY_RACE_WORD = 6
+MEMORY_HIGH_WORD = 0x5EED0000
+
+
+def raced_memory_writes(case):
+    """MEM_WRITEs of action rows, LOCAL entries and a SHARED entry, each raced by a core reset pulse of the minimum
+    length that starts from before the hub takes the frame to after its answer. ACK means that the write was done
+    and BUSY that it may have been. Two packets of a new flow per trial show the row or entry once the answer is in,
+    and a second write of the same data then makes it known again."""
+    case.line("section MEM_WRITEs raced by 2-cycle core pulses")
+    anchors = {}
+    rows = {}
+    for stage in (1, 3):
+        rows[(stage, MEMORY_RACE_ROW)] = row((0, alu_slice(SET, immediate=0x7700 + stage, phv_word=MEMORY_RACE_WORD)))
+    for stage, bank in ((0, 0), (2, LAST), (3, LAST)):
+        rows[(stage, MEMORY_READ_ROW)] = row((bank, alu_slice(READ, phv_word=MEMORY_RACE_WORD, phv_new=False)))
+    case.program_rows(rows, init_banks=False)
+    for stage, bank in ((0, 0), (2, LAST), (3, LAST)):
+        anchors[(stage, bank)] = case.new_flow(f"race_entry{stage}")
+        case.program_entry(stage, bank, case.index(anchors[(stage, bank)].key, stage, bank), 0x5EED_0000_0000_0100 + stage)
+
+    def trial(number, offset, data, rows_used, flow):
+        case.start_traffic()
+        first = len(case.records)
+        for _ in range(2):
+            case.send(flow, rows_used, gap=QUIET, latency=FIXED)
+        group = case.group(flow, data, first, len(case.records))
+        case.line(f"core_race_write {CORE_PULSE_MINIMUM} {offset} {group.number} {NODE_HUB:x} {OP_WRITE:x} "
+                  f"{MEM_WRITE:04x} {data:08x} {NODE_HUB:x} {OP_ACK:x} {MEM_WRITE:04x} {0:08x} {0:08x}")
+        case.line(f"release {len(case.records)}")
+        case.line("drain 3000")
+        case.write(NODE_HUB, MEM_WRITE, data)
+
+    # Action rows of stages 1 and 3, with a new immediate in MEM_DATA word 0 for each trial
+    case.mem_words([0] * 8)
+    for number, offset in enumerate(MEMORY_RACE_OFFSETS):
+        stage = (1, 3)[number % 2]
+        value = row((0, alu_slice(SET, immediate=0x1000 + number, phv_word=MEMORY_RACE_WORD)))
+        case.mem_words([(value >> (32 * w)) & 0xFFFFFFFF for w in range(8)])
+        rows_used = [NOP] * STAGE_COUNT
+        rows_used[stage] = MEMORY_RACE_ROW
+        trial(number, offset, (stage << 8) | MEMORY_RACE_ROW, tuple(rows_used), case.new_flow(f"race_row{number}"))
+    case.line("expect_memory_races")
+
+    # LOCAL entries of stages 2 and 3, then stage 0's SHARED entry, each with a new word 0
+    for places in (((2, LAST), (3, LAST)), ((0, 0),)):
+        for number, offset in enumerate(MEMORY_RACE_OFFSETS):
+            stage, bank = places[number % len(places)]
+            anchor = anchors[(stage, bank)]
+            case.mem_words([case.rng.getrandbits(32), MEMORY_HIGH_WORD] + [0] * 6)
+            rows_used = [NOP] * STAGE_COUNT
+            rows_used[stage] = MEMORY_READ_ROW
+            index = case.index(anchor.key, stage, bank)
+            flow = case.new_flow(f"race_entry{stage}_{number}", private=False,
+                                 accept=lambda key, stage=stage, bank=bank, index=index: case.index(key, stage, bank) == index)
+            data = (1 << 16) | (bank << 10) | (stage << 8) | index
+            trial(number, offset, data, tuple(rows_used), flow)
+        case.line("expect_memory_races")
+
+
+RETRIED_LEADS = (22, 24)
+RETRIED_GAP = 5
+
+
+def retried_write_reset(case):
+    """A ring pulse cuts a MEM_WRITE whose bubble is retried on an entry that a stale writer keeps waiting, and a core
+    pulse follows before the try that is out can come back, so the core reset drops it. The next frame, a MEM_WRITE
+    of another entry, must be answered ACK and land once: MEM_DATA then changes, and a probe reads the entry. Returns
+    the entries that several flows use."""
+    held = HeldEntry(case, (1, 2), first_row=20)
+    shared = set()
+    for number, lead in enumerate(RETRIED_LEADS):
+        case.line(f"section a core reset drops the try of a cut MEM_WRITE ({lead} ring cycles)")
+        writer, blockers = held.flows(f"retried{number}")
+        probe = case.new_flow(f"retried{number}_probe")
+        entry = case.index(writer.key, 0, 0)
+        target = case.index(probe.key, 0, 0)
+        case.program_entry(0, 0, entry, 0x7100 + number)
+        value = case.rng.getrandbits(64)
+        case.mem_words([value & 0xFFFFFFFF, value >> 32] + case.mem_data[2:])
+        start = len(case.records)
+        case.send(blockers[1], NOP, gap=QUIET, latency=FIXED)
+        record, places = held.send(writer, blockers)
+        shared |= places
+        case.line(f"release {len(case.records)}")
+        uncertain = case.records[start:]
+        for dropped in uncertain:
+            dropped.optional = True
+        case.model.core_reset([dropped.packet for dropped in uncertain])
+
+        # The cut frame is written out by hand, because the model must not take its write
+        case.line(f"wait_sent {record.serial + 1}")
+        case.line(f"ring_core_pulse {RING_PULSE_MINIMUM} {lead} {NODE_HUB:x} {OP_WRITE:x} {MEM_WRITE:04x} "
+                  f"{(1 << 16) | entry:08x} {RETRIED_GAP} {CORE_PULSE_MINIMUM} "
+                  + case.frame_text(NODE_HUB, OP_WRITE, MEM_WRITE, (1 << 16) | target))
+        case.line("drain 3000")
+        case.mem_words([(value & 0xFFFFFFFF) ^ 0xFFFF, value >> 32] + case.mem_data[2:])
+        case.send(probe, (held.probe_row, NOP, NOP, NOP), gap=QUIET, latency=FIXED)
+        case.line(f"release {len(case.records)}")
+        case.line("drain 3000")
+    return shared
 
 
 def short_ring_pulses(case, flows):

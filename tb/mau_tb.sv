@@ -294,6 +294,45 @@ module mau_tb;
     ring_request(read);
   endtask
 
+  // A MEM_WRITE races a core reset pulse that starts offset cycles after the frame's first byte. The frame is a
+  // configuration write whose moment the outputs of its flow give, and a BUSY answer also leaves the write undone.
+  int memory_busy = 0;
+  int memory_done = 0;
+
+  task automatic core_race_write(int low, int offset, frame_t write);
+    frame_t none;
+    int started = frames_started;
+    int target = requests_done + requests.size() + 1;
+    write.busy_allowed = 1'b1;
+    write.aligned = 1'b1;
+    requests.push_back(write);
+    while (frames_started == started) @(negedge clk);
+    repeat (offset) @(negedge clk);
+    core_pulse(low, released, 1'b0, none);
+    while (requests_done < target) @(negedge clk);
+    if (last_response_op == mau_pkg::CFG_OP_BUSY) memory_busy++;
+    else memory_done++;
+    $display("%s: MEM_WRITE %08h with a core pulse %0d cycles after its first byte, answer %0h", test_name, write.data,
+             offset, last_response_op);
+  endtask
+
+  // A ring pulse cuts a frame, and a core pulse follows gap clk cycles after the ring pulse's end. The next frame
+  // starts in the first ring cycle after the core pulse and must be answered exactly.
+  task automatic ring_core_pulse(int ring_low, int lead, frame_t cut, int gap, int low, frame_t frame);
+    int pulses = ring_pulses_done;
+    int target = requests_done + requests.size() + 1;
+    ring_pulse_abort = cut;
+    ring_pulse_lead = lead;
+    ring_pulse_release = released;
+    ring_pulse_group = -1;
+    ring_pulse_alone = 1'b1;
+    ring_pulse_length = ring_low;
+    while (ring_pulses_done == pulses) @(negedge clk);
+    repeat (gap) @(negedge clk);
+    core_pulse(low, released, 1'b1, frame);
+    while (requests_done < target) @(negedge clk);
+  endtask
+
   // Both resets against each other. Each changes 10 ps after a rising edge of its own clock, as a synchronous reset
   // does, because the segment decides a power-on from the levels that those edges sample. cfg_rst_n is low for
   // exactly three ring cycles from an edge chosen so that the next clk edge comes 0.2 to 0.8 cycles later, and rst_n
@@ -761,6 +800,40 @@ module mau_tb;
             fail($sformatf("unreadable line: %s", line));
           end
           core_race(low, offset, total, aligned[0], node, address, first, value, mask);
+        end
+        "core_race_write": begin
+          int low, offset, group;
+          frame_t frame;
+          if ($sscanf(line, "%s %d %d %d %h %h %h %h %h %h %h %h %h", command, low, offset, group, frame.node, frame.op,
+                      frame.address, frame.data, frame.rsp_node, frame.rsp_op, frame.rsp_address, frame.rsp_data,
+                      frame.rsp_mask) != 13) begin
+            fail($sformatf("unreadable line: %s", line));
+          end
+          frame.group = group;
+          core_race_write(low, offset, frame);
+        end
+        "ring_core_pulse": begin
+          int ring_low, lead, gap, low;
+          frame_t cut;
+          frame_t frame;
+          if ($sscanf(line, "%s %d %d %h %h %h %h %d %d %h %h %h %h %h %h %h %h %h", command, ring_low, lead, cut.node, cut.op,
+                      cut.address, cut.data, gap, low, frame.node, frame.op, frame.address, frame.data, frame.rsp_node,
+                      frame.rsp_op, frame.rsp_address, frame.rsp_data, frame.rsp_mask) != 18) begin
+            fail($sformatf("unreadable line: %s", line));
+          end
+          frame.group = -1;
+          frame.busy_allowed = 1'b0;
+          frame.aligned = 1'b0;
+          ring_core_pulse(ring_low, lead, cut, gap, low, frame);
+        end
+        "expect_memory_races": begin
+          $display("%s: %0d raced MEM_WRITEs answered BUSY, %0d ACK", test_name, memory_busy, memory_done);
+          if (memory_busy == 0 || memory_done == 0) begin
+            fail($sformatf("the raced MEM_WRITEs did not meet the reset from both sides: %0d BUSY, %0d ACK", memory_busy,
+                           memory_done));
+          end
+          memory_busy = 0;
+          memory_done = 0;
         end
         "expect_races": begin
           $display("%s: %0d raced writes answered BUSY, %0d done", test_name, race_busy, race_done);

@@ -120,6 +120,10 @@ package mau_tb_pkg;
   // which may also never be done
   int ring_pulse_group = -1;
 
+  // A ring pulse with no frame after it, for a core pulse that follows
+  bit ring_pulse_alone = 0;
+  int ring_pulses_done = 0;
+
   // Below the minimum pulse: what the interface still allows, counted per pulse
   localparam int CORE_PULSE_MINIMUM = 2;
   localparam int RING_PULSE_MINIMUM = 3;

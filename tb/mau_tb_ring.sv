@@ -167,7 +167,7 @@ module mau_tb_ring #(
       frame_t frame;
       int expected_frames;
       @(negedge cfg_clk);
-      while (requests.size() == 0 && cfg_reset_hold == 0) @(negedge cfg_clk);
+      while (requests.size() == 0 && cfg_reset_hold == 0 && ring_pulse_length == 0) @(negedge cfg_clk);
       if (cfg_reset_hold > 0) begin
         send_bytes(cfg_reset_abort, cfg_reset_partial);
         cfg_rst_n = 1'b0;
@@ -220,6 +220,11 @@ module mau_tb_ring #(
 
         // As after the long reset, the next frame's first byte shares an edge with the end of the pulse
         cfg_rst_n = 1'b1;
+        ring_pulses_done++;
+        if (ring_pulse_alone) begin
+          ring_pulse_alone = 1'b0;
+          continue;
+        end
       end
 
       // A frame that races a core reset starts at a fixed phase of clk, so that the synchronizers take its
@@ -244,7 +249,8 @@ module mau_tb_ring #(
       if (frame.group >= 0) begin
         group_ack_edge[frame.group] = cycle;
         group_max[frame.group] = flow_sent[group_tag[frame.group]];
-        group_bound(frame.group, group_min[frame.group], group_max[frame.group], "the flow's packets sent before the acknowledge");
+        group_bound(frame.group, group_min[frame.group], group_max[frame.group], "the flow's packets sent before the acknowledge",
+                    frame.busy_allowed && last_response_op == mau_pkg::CFG_OP_BUSY);
       end
 
       // A cut write that is done at all lands before the next frame is answered, because that frame's write waits
