@@ -315,7 +315,7 @@ run                   packets  frames  run time
 ``flow_hold``         4162     131     31 us
 ``queue_threshold``   5755     250     271 us
 ``core_reset``        2401     224     70 us
-``cfg_reset``         5390     1790    362 us
+``cfg_reset``         5393     1803    365 us
 ``config_writes``     4842     223     72 us
 ``local_interleave``  1155     917     155 us
 ``remote_stale``      320      65      12 us
@@ -829,6 +829,35 @@ That RTL failed two of six seeds tried (7001 and 7002), and the repaired RTL
 passed all six. With the case's seed the repaired RTL did five of the cut
 writes and dropped three.
 
+A ring reset then cuts a ``MEM_WRITE`` whose one try is turned away in
+stage 3. No HOLD ever targets stage 3, so the try is blocked there by a
+reservation in the same stage. Bank 0 of stage 3 is SHARED with its window
+at 31. A writer reserves an entry X there, puts the old value plus one into
+PHV word 5 and writes it back from stage 3. The ``MEM_WRITE`` of X is cut
+by a 3-cycle ring pulse 18 ring cycles after its first byte, and the
+packets are released 14 ring cycles after that byte, so the writer reserves
+X about 15 cycles before the try reaches stage 3. The try finds X reserved,
+stage 3 marks X, and the hub sends no further try. The next frame is a
+``MEM_WRITE`` of the spare action row, which marks nothing. A second try
+would come one loop after the first, when the window no longer holds the
+writer's reservation, and would write the ``MEM_DATA`` words into X, and a
+try ahead of the writer would show in the writer's own output. A reader of
+another flow reads X in stage 3 about 120 cycles after the turned-away try,
+some 60 cycles after the mark has lapsed, and must leave after 30 cycles
+with the writer's value. A probe of the hub's bubble and of stage 3's mark
+outside the bench saw one try, turned away in stage 3 and back with its
+retry bit set after the cut, and the mark cleared 64 cycles after it. The
+part also passes with the cut 16, 17 and 20 ring cycles after the first
+byte. With the cut at 21 or 22 the try comes ahead of the writer, and the
+writer is replayed and fails its fixed latency. A mark that never lapses
+keeps the reader stale, and every replay of it too, because a configuration
+mark also stops a replay at its resume stage. A copy of the RTL in which
+stage 3's mark is cleared only by a placed try fails the part:
+
+.. code-block:: text
+
+   BENCH FAIL cfg_reset: 1 packets still missing 3000 cycles after the drain began
+
 The run ends with a sweep of both resets against each other
 (``reset_overlap``). Before each pair of pulses ``ACTION_SELECT`` of every
 stage holds 17, ``TAG_HASH`` word 3 holds 0x12345678 and ``SCRATCH`` holds
@@ -851,7 +880,8 @@ at K = 5 to 11 and at K = -14 to -8, and every register at K = 16 to 27,
 where it must keep them.
 
 These parts lengthen the run from 274 to 362 us of simulated time and by
-about 3 s of wall time.
+about 3 s of wall time. The cut try in stage 3 adds 3 us, most of it for the
+frames that set up its rows and entry, and less than 0.1 s.
 
 config_writes
 ~~~~~~~~~~~~~
@@ -1359,40 +1389,35 @@ top        bench_top_18      29 of 30    18 of 20        as bench_top_15
 top        bench_top_19      29 of 30    18 of 20        as bench_top_15
 =========  ================  ==========  ==============  ====================================
 
-=============================================  =================================
-mutant                                         why no test catches it
-=============================================  =================================
-``mau_stage_config_mark``: ``remaining == 0``  A mark lapses only when the
-stuck at 0 in the clear of stage 3's mark,     bubble that set it stops trying
-so the mark never lapses                       without being placed, and a
-                                               bubble can be turned away at most
-                                               twice in stage 3. No HOLD targets
-                                               stage 3, so only a reservation
-                                               blocks a try there, and while the
-                                               mark stands no reader reserves
-                                               the entry. A window is at most 31
-                                               edges and the bubble comes back
-                                               every 28, so the third try is
-                                               placed and clears the mark. Only
-                                               a ``MEM_WRITE`` after a ring
-                                               reset can take a bubble over. In
-                                               a probe of ``cfg_reset`` with
-                                               ring resets at leads of 12 to 28
-                                               ring cycles against a blocked
-                                               write of stage 3, the next frame
-                                               reached the hub 95 to 125 cycles
-                                               after the cut one, while the
-                                               third try leaves 57 cycles after
-                                               it.
-=============================================  =================================
+=============================================  ====================  ===========================================
+mutant                                         caught by             what differs
+=============================================  ====================  ===========================================
+``mau_stage_config_mark``: ``remaining == 0``  ``cfg_reset``         Stage 3's mark is cleared only by a placed
+stuck at 0 in the clear of stage 3's mark,                           try. In the part with the cut try in stage
+so the mark never lapses                                             3 a reservation turns the write's one try
+                                                                     away there and the hub sends no other, so
+                                                                     the mark stands. The reader of the entry
+                                                                     is then stale on every pass and never
+                                                                     leaves (``1 packets still missing 3000
+                                                                     cycles after the drain began``).
+=============================================  ====================  ===========================================
 
-The probe was a scratch run with its own case part and printouts in the RTL,
-and it is not part of the bench. The same mutation made by hand in every
-stage fails ``cfg_reset`` ("1 packets still missing 3000 cycles after the
-drain began"), because stage 0's entry in that run is kept waiting by a HOLD
-for several loops, so its bubble is cut while it is still turned away. The
-``pending`` survivor of stage 0's bridge repeats the access on the next two
-edges, until the acknowledge rises, so a ``STATUS`` clear acts as if it
+This mutant survived because a bubble turned away in stage 3 was always
+tried again and placed one or two loops later, which cleared the mark. That
+no longer holds, because the hub sends no try of a ``MEM_WRITE`` after a ring
+reset has cut it (interface, "Reset pulses"), so a try turned away just
+before the cut leaves a mark that nothing renews or clears. The part of
+``cfg_reset`` with the cut try in stage 3 was added for it. It fails on a
+copy of the RTL with the mutation made by hand in stage 3's instance alone,
+and the unchanged RTL passes every run. The same mutation made by hand in
+every stage fails ``cfg_reset`` earlier with the same line, in the part with
+the retried ``MEM_WRITE``, because stage 0's entry there is kept waiting by a
+HOLD for several loops, so its bubble is cut while it is still turned away.
+With ``+keep_going`` that copy fails the new part as well. The draw has not
+been repeated, and its own mutated netlist was not run.
+
+The ``pending`` survivor of stage 0's bridge repeats the access on the next
+two edges, until the acknowledge rises, so a ``STATUS`` clear acts as if it
 landed up to two edges later. That differs only for a status event between
 the first and the last of those edges, and the interface leaves the edge on
 which a register write lands open until its response (interface,

@@ -1176,6 +1176,7 @@ def cfg_reset(case):
     short_ring_pulses(case, flows)
     shared = dropped_write(case)
     shared |= cut_writes(case)
+    shared |= lapsed_mark(case)
     power_on_overlaps(case)
     case.status_checks()
     case.finish()
@@ -1549,6 +1550,60 @@ def cut_writes(case, rounds=CUT_ROUNDS, seed=CUT_SEED):
         case.line("drain 3000")
     case.rng = saved
     return shared
+
+
+LAPSE_SEED = 7101
+LAPSE_FIRST_ROW = 40
+LAPSE_WRITER_GAP = 4
+LAPSE_READER_GAP = 140
+
+
+def lapsed_mark(case, lead=18, seed=LAPSE_SEED):
+    """A ring reset cuts a MEM_WRITE of a SHARED entry of stage 3 whose first try finds the entry reserved, so stage 3
+    marks it and nothing renews the mark. A writer of another flow reserves the entry in stage 3 shortly before the
+    try and writes it from there, with the window at 31, so the try is turned away and a second try one loop later
+    would find the entry free and store MEM_DATA. The next frame is a MEM_WRITE of the spare action row. A reader of
+    the entry comes 140 slots after the writer, well after the mark has lapsed, and must leave after 30 cycles with
+    the writer's value. The part takes its own seed. Returns the entries that several flows use."""
+    saved = case.rng
+    case.rng = random.Random(seed)
+    stage = STAGE_COUNT - 1
+    write_row, read_row = LAPSE_FIRST_ROW, LAPSE_FIRST_ROW + 1
+    if not case.model.stages[stage].bank_mode & 1:
+        case.write(stage, BANK_MODE, case.model.stages[stage].bank_mode | 1)
+    if case.model.stages[stage].window[0] != WINDOW_MAX - 1:
+        case.write(stage, WINDOW_BASE, WINDOW_MAX - 1)
+    case.program_rows({
+        (stage, write_row): row((0, alu_slice(ADD, immediate=1, reserve=True, remote_write=True, phv_word=5))),
+        (stage, read_row): row((0, alu_slice(READ, phv_word=6, phv_new=False))),
+    }, init_banks=False)
+
+    pad = case.new_flow("lapse_pad")
+    writer = case.new_flow("lapse_writer")
+    entry = case.index(writer.key, stage, 0)
+    reader = case.new_flow("lapse_reader", private=False, accept=lambda key: case.index(key, stage, 0) == entry)
+    case.program_entry(stage, 0, entry, 0x8000)
+    value = 0xC0FFEE_0000_8AB0
+    case.mem_words([value & 0xFFFFFFFF, value >> 32] + case.mem_data[2:])
+    case.line("section a ring reset cuts a MEM_WRITE that stage 3 turned away")
+
+    # The pad goes at once on the release and puts the writer's reservation about 15 cycles ahead of the try
+    rows = [NOP] * STAGE_COUNT
+    case.send(pad, NOP, gap=QUIET, latency=FIXED)
+    rows[stage] = write_row
+    case.send(writer, tuple(rows), gap=LAPSE_WRITER_GAP, strict=True, latency=FIXED)
+    rows[stage] = read_row
+    case.send(reader, tuple(rows), gap=LAPSE_READER_GAP, strict=True, latency=FIXED)
+
+    # The cut frame is written out by hand, because the model must not take its write
+    cut = (f"{NODE_HUB:x} {OP_WRITE:x} {MEM_WRITE:04x} {(1 << 16) | (stage << 8) | entry:08x} "
+           f"{NODE_HUB:x} {OP_ACK:x} {MEM_WRITE:04x} {0:08x} {0:08x}")
+    spare = case.frame_text(NODE_HUB, OP_WRITE, MEM_WRITE, (stage << 8) | SPARE_ROW)
+    case.line(f"ring_pulse {RING_PULSE_MINIMUM} {lead} {len(case.records)} {cut} {spare}")
+    case.drain(3000, reopen=False)
+    case.read(NODE_HUB, MEM_WRITE)
+    case.rng = saved
+    return {(stage, 0, entry)}
 
 
 # Core reset pulses against the 3-cycle ring reset, as (cycles low, clk cycles from the ring reset's edge): a
