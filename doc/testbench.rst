@@ -315,7 +315,7 @@ run                   packets  frames  run time
 ``flow_hold``         4162     131     31 us
 ``queue_threshold``   5755     250     271 us
 ``core_reset``        2401     224     70 us
-``cfg_reset``         5393     1803    365 us
+``cfg_reset``         5394     1803    365 us
 ``config_writes``     4842     223     72 us
 ``local_interleave``  1155     917     155 us
 ``remote_stale``      320      65      12 us
@@ -780,8 +780,8 @@ Against the RTL before the repair of the cut write, the bubble was retried
 after the pulse until the next frame took it over, those tries renewed the
 mark, and the reader was replayed (``packet 4557 left 57 cycles after it
 entered, not the fixed 30``). Because the reader now comes after the lapse,
-a mark that lapses early no longer shows here, and the lapse-counter mutant
-under "Mutants" is not caught by this part any more.
+a mark that lapses early no longer shows here. The lapse-counter mutant under
+"Mutants" is caught by the part with the cut try in stage 3 instead.
 
 The bench build and the line-coverage build of the sign-off gave the same
 result with ``+verilator+seed`` 1, 2, 3 and 7, and so did a build without
@@ -841,22 +841,31 @@ stage 3 marks X, and the hub sends no further try. The next frame is a
 ``MEM_WRITE`` of the spare action row, which marks nothing. A second try
 would come one loop after the first, when the window no longer holds the
 writer's reservation, and would write the ``MEM_DATA`` words into X, and a
-try ahead of the writer would show in the writer's own output. A reader of
-another flow reads X in stage 3 about 120 cycles after the turned-away try,
-some 60 cycles after the mark has lapsed, and must leave after 30 cycles
-with the writer's value. A probe of the hub's bubble and of stage 3's mark
-outside the bench saw one try, turned away in stage 3 and back with its
-retry bit set after the cut, and the mark cleared 64 cycles after it. The
-part also passes with the cut 16, 17 and 20 ring cycles after the first
-byte. With the cut at 21 or 22 the try comes ahead of the writer, and the
-writer is replayed and fails its fixed latency. A mark that never lapses
-keeps the reader stale, and every replay of it too, because a configuration
-mark also stops a replay at its resume stage. A copy of the RTL in which
-stage 3's mark is cleared only by a placed try fails the part:
+try ahead of the writer would show in the writer's own output.
+
+Two readers of other flows then read X in stage 3. The first reads it 47
+cycles after the turned-away try. That is past the writer's window and WRITE
+but inside the 64 cycles of the mark and outside 32, so the reader must be
+stale there, be replayed and show the writer's value. The second reads X
+about 120 cycles after the try, some 60 cycles after the mark has lapsed,
+and must leave after 30 cycles with the writer's value. A probe of the hub's
+bubble and of stage 3's mark outside the bench saw one try, turned away in
+stage 3 and back with its retry bit set after the cut, and the mark cleared
+64 cycles after it. A later probe of the mark alone saw the first reader's
+lookup match it 47 cycles after the try had set it and 17 cycles before it
+lapsed, and that reader left after 57 cycles. The part also passes with the
+cut 16, 17 and 20 ring cycles after the first byte, where the first reader
+also left after 57 cycles. With the cut at 21 or 22 the try comes ahead of
+the writer, and the writer is replayed and fails its fixed latency. A mark
+that lapses after 32 cycles lets the first reader through at its fixed
+latency (see "Mutants"). A mark that never lapses keeps both readers stale,
+and every replay of them too, because a configuration mark also stops a
+replay at its resume stage. A copy of the RTL in which stage 3's mark is
+cleared only by a placed try fails the part:
 
 .. code-block:: text
 
-   BENCH FAIL cfg_reset: 1 packets still missing 3000 cycles after the drain began
+   BENCH FAIL cfg_reset: 2 packets still missing 3000 cycles after the drain began
 
 The run ends with a sweep of both resets against each other
 (``reset_overlap``). Before each pair of pulses ``ACTION_SELECT`` of every
@@ -881,7 +890,8 @@ where it must keep them.
 
 These parts lengthen the run from 274 to 362 us of simulated time and by
 about 3 s of wall time. The cut try in stage 3 adds 3 us, most of it for the
-frames that set up its rows and entry, and less than 0.1 s.
+frames that set up its rows and entry, and less than 0.1 s. Its first reader
+adds one packet and no simulated time.
 
 config_writes
 ~~~~~~~~~~~~~
@@ -1334,9 +1344,10 @@ counter stuck at 0 in its decrement                                  result has 
                                                                      cycles after its last renewal instead of
                                                                      64. A bubble is retried every 28 cycles,
                                                                      so only a mark that nothing renews shows
-                                                                     it. After the ring reset the reader 50
-                                                                     cycles past the last blocked try is not
-                                                                     stale (``packet 4557 left after 30
+                                                                     it. In the part with the cut try in stage
+                                                                     3 the first reader looks the marked entry
+                                                                     up 47 cycles after the try, and it is not
+                                                                     stale (``packet 5392 left after 30
                                                                      cycles, so it was not replayed, but the
                                                                      case makes it stale``).
 ``mau_stage_stale_decision``: ``~retry``       ``config_writes``,    A blocked try then also fills the bubble's
@@ -1396,9 +1407,9 @@ mutant                                         caught by             what differ
 stuck at 0 in the clear of stage 3's mark,                           try. In the part with the cut try in stage
 so the mark never lapses                                             3 a reservation turns the write's one try
                                                                      away there and the hub sends no other, so
-                                                                     the mark stands. The reader of the entry
-                                                                     is then stale on every pass and never
-                                                                     leaves (``1 packets still missing 3000
+                                                                     the mark stands. Both readers of the entry
+                                                                     are then stale on every pass and never
+                                                                     leave (``2 packets still missing 3000
                                                                      cycles after the drain began``).
 =============================================  ====================  ===========================================
 
@@ -1410,8 +1421,9 @@ before the cut leaves a mark that nothing renews or clears. The part of
 ``cfg_reset`` with the cut try in stage 3 was added for it. It fails on a
 copy of the RTL with the mutation made by hand in stage 3's instance alone,
 and the unchanged RTL passes every run. The same mutation made by hand in
-every stage fails ``cfg_reset`` earlier with the same line, in the part with
-the retried ``MEM_WRITE``, because stage 0's entry there is kept waiting by a
+every stage fails ``cfg_reset`` earlier, in the part with the retried
+``MEM_WRITE`` (``1 packets still missing 3000 cycles after the drain
+began``), because stage 0's entry there is kept waiting by a
 HOLD for several loops, so its bubble is cut while it is still turned away.
 With ``+keep_going`` that copy fails the new part as well. The draw has not
 been repeated, and its own mutated netlist was not run.

@@ -1555,6 +1555,7 @@ def cut_writes(case, rounds=CUT_ROUNDS, seed=CUT_SEED):
 LAPSE_SEED = 7101
 LAPSE_FIRST_ROW = 40
 LAPSE_WRITER_GAP = 4
+LAPSE_MARKED_GAP = 63
 LAPSE_READER_GAP = 140
 
 
@@ -1562,9 +1563,11 @@ def lapsed_mark(case, lead=18, seed=LAPSE_SEED):
     """A ring reset cuts a MEM_WRITE of a SHARED entry of stage 3 whose first try finds the entry reserved, so stage 3
     marks it and nothing renews the mark. A writer of another flow reserves the entry in stage 3 shortly before the
     try and writes it from there, with the window at 31, so the try is turned away and a second try one loop later
-    would find the entry free and store MEM_DATA. The next frame is a MEM_WRITE of the spare action row. A reader of
-    the entry comes 140 slots after the writer, well after the mark has lapsed, and must leave after 30 cycles with
-    the writer's value. The part takes its own seed. Returns the entries that several flows use."""
+    would find the entry free and store MEM_DATA. The next frame is a MEM_WRITE of the spare action row. A first
+    reader of the entry comes 63 slots after the writer, about 47 cycles after the try and so inside the mark, and
+    must be replayed. A second reader comes 140 slots after the writer, well after the mark has lapsed, and must
+    leave after 30 cycles. Both show the writer's value. The part takes its own seed. Returns the entries that
+    several flows use."""
     saved = case.rng
     case.rng = random.Random(seed)
     stage = STAGE_COUNT - 1
@@ -1592,8 +1595,12 @@ def lapsed_mark(case, lead=18, seed=LAPSE_SEED):
     case.send(pad, NOP, gap=QUIET, latency=FIXED)
     rows[stage] = write_row
     case.send(writer, tuple(rows), gap=LAPSE_WRITER_GAP, strict=True, latency=FIXED)
+
+    # The first reader's flow is drawn only now, so that the pad and the writer keep their PHVs
     rows[stage] = read_row
-    case.send(reader, tuple(rows), gap=LAPSE_READER_GAP, strict=True, latency=FIXED)
+    marked = case.new_flow("lapse_marked", private=False, accept=lambda key: case.index(key, stage, 0) == entry)
+    case.send(marked, tuple(rows), gap=LAPSE_MARKED_GAP, strict=True, latency=REPLAYED)
+    case.send(reader, tuple(rows), gap=LAPSE_READER_GAP - LAPSE_MARKED_GAP, strict=True, latency=FIXED)
 
     # The cut frame is written out by hand, because the model must not take its write
     cut = (f"{NODE_HUB:x} {OP_WRITE:x} {MEM_WRITE:04x} {(1 << 16) | (stage << 8) | entry:08x} "
