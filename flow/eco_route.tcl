@@ -340,6 +340,46 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $sized drivers resized, $copies signal and $leaf_copies clock drivers copied, $repeaters repeaters, $left nets left for slew"
 
+# Feedthrough runs
+# A stage's feedthrough bit is one buffer at its ft_i pin driving the run to ft_o (mau_stage.tcl).
+# In the stage built for the held table's waiting flags one run came out with 53 fF and 208 ps of
+# wire delay, against 27 fF and 24 ps for its neighbour, and missed its budget by 21.4 ps on the
+# extracted wires. A run that misses setup here gets a repeater of its driver's size half way
+# along, which the router then connects.
+set feed_repeaters 0
+foreach bterm [$block getBTerms] {
+  if {![string match ft_o_* [$bterm getName]]} {
+    continue
+  }
+  set paths [find_timing_paths -to [get_ports [$bterm getName]] -path_delay max]
+  if {![llength $paths] || [get_property [lindex $paths 0] slack] >= 0} {
+    continue
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  set inst [$driver getInst]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set repeater_name "feed_repeater_$feed_repeaters"
+  set repeater [odb::dbInst_create $block [$inst getMaster] $repeater_name]
+  set repeated_net [odb::dbNet_create $block "${repeater_name}_net"]
+  $repeated_net setSigType [$net getSigType]
+  $bterm disconnect
+  $bterm connect $repeated_net
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $repeated_net
+  $repeater setLocation [expr {($driver_x + $port_x) / 2}] [expr {($driver_y + $port_y) / 2}]
+  $repeater setPlacementStatus PLACED
+  lappend rerouted_nets $net $repeated_net
+  incr feed_repeaters
+  puts [format "eco_route: %s misses setup by %.1f ps, repeated half way by %s" [$bterm getName] \
+    [expr {-$slack}] [[$inst getMaster] getName]]
+}
+puts "eco_route: $feed_repeaters feedthrough runs repeated"
+
 # Hold
 # This extraction's timing read within 0.5 ps of sign-off's, so the repair keeps no margin. With a
 # margin of 3 ps it added 30 hold cells in the hub instead of 3, one of them (118.6 ps at SS) right
