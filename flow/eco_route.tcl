@@ -428,7 +428,17 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+
+# A new cell keeps one free site on each side. In the hub built for the cut MEM_WRITE's rules the
+# legalizer put one right beside a scan flop, and the router then found no access point on that
+# flop's SI pin (DRT-1231) and stopped.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
