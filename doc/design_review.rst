@@ -10,7 +10,7 @@ bench run after RTL freeze. R17 to R22 come from a review of the straight-hop
 floorplan (run top_channels_02) by a reviewer who was given only the
 requirements and the plan with the change; that change is not adopted. R23
 to R26 come from a review of the power-on decision, the waiting flags and
-the cut ``MEM_WRITE`` (commits ee02a08 and 3c7e53a), again by a reviewer
+the cut ``MEM_WRITE`` (commits ee02a08, 3c7e53a and 4f09e9a), again by a reviewer
 given only the requirements, the plan and the interface with those changes.
 The same review asked for seven missing rules (the hold mask of an uncounted
 read, the width of a count, which stale packets take one, configuration

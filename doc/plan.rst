@@ -721,14 +721,14 @@ f31c987                     stage            configuration mark, so that a
                                              within the interface's bound
 e9bee68                     hub              a PHV in the cycle of a returned
                                              credit is dropped
-ee02a08, 3c7e53a            stage, hub, top  one power-on decision in the
+ee02a08, 3c7e53a, 4f09e9a   stage, hub, top  one power-on decision in the
                                              top, on ``config_rst_n``; a
                                              waiting flag for every bank
                                              entry; the tries of a cut
                                              ``MEM_WRITE`` stop
 ==========================  ===============  ================================
 
-The RTL of every level is frozen at commit 3c7e53a. Any further change needs
+The RTL of every level is frozen at commit 4f09e9a. Any further change needs
 a reason from a report, a review finding or a failing test. The flow's ECO
 stages (threshold-voltage swaps on the routed partitions and the top's
 routed repair) run in every build, so no ECO script or patch of an earlier

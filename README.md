@@ -179,9 +179,8 @@ What is open:
 - Hold margins at FF are thin: +0.4 ps in the hub and +0.2 ps in the top
   (signoff_hub_13, signoff_top_12), +0.4 ps flat. They pass, but a small
   change of extraction or library would turn them.
-- RTL freeze: the partitions at commit 598b8d2, the top at 9c82940 (plan,
-  "RTL freeze"), with the later changes that review findings asked for
-  (configuration mark, hub credit fix).
+- RTL freeze: every level at commit 4f09e9a (plan, "RTL freeze", which lists
+  each change after the first freeze at 598b8d2 and 9c82940).
 
 ## Release 1.2
 
