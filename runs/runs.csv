@@ -156,3 +156,7 @@ own_checks_10,2026-12-24,cf007ed,assembly,own checks,,,,,,,,release_signoff_04 (
 release_top_05,2026-12-24,cf007ed,mau_top,signoff --release,0.0729,0.000,0.0002,,0,150503,1752,release_signoff_04 (make signoff from an empty build folder at commit cf007ed); every figure as in release_top_04 of release_signoff_03
 release_signoff_04,2026-12-24,cf007ed,assembly,make signoff (empty build folder),0.0058,0.000,0.0004,,0,150503,,"SIGNOFF_JOBS=7 make -j2 signoff in 4 h 48 min beside the bench checks; final DEF of every level identical to release_signoff_03; stage and hub SIGNOFF PASS (also --release), top SIGNOFF OPEN on goals and faults; own checks pass but channels"
 port_slack_10,2026-12-24,cf007ed,assembly,flat port slack,0.0529,,0.0079,,,,,release_signoff_04; make port-slack after make signoff; same table as port_slack_09
+partition_route_08,2026-12-25,0a3b457 (RTL of 4f09e9a),mau_stage,swap ECO (extracted),-0.0214,-0.021,0.005,32,0,12802,33324,"release_signoff_05: repaired RTL (waiting flags +1,217 cells, die 105.84 um wide); groute -64 ps; route 0 violations; swap ECO -108 to -21.4 ps, one endpoint: ft_o_data[180] run 53 fF, 208 ps of wire; routed ECO with a feedthrough repeater (ca9baee, c242ca3) still routing"
+partition_route_09,2026-12-25,0a3b457 (RTL of 4f09e9a),mau_hub,routed ECO and final (extracted),-0.208,-8.578,0.000,121,0,17140,37932,"release_signoff_05: groute -82 ps; route 0 violations; swap ECO +5 ps setup, -3 ps hold at FF; routed ECO stopped on DRT-1231 (no access point on a scan flop's SI beside a new cell), then with one site of padding routed to 0 but lost 213 ps of setup and left 25 slew pins (worst 934 ps); cause open"
+signoff_hub_15,2026-12-25,0c4707c,mau_hub,signoff (both modes),-0.2084,-8.578,0.0002,,,17140,37930,"release_signoff_05 hub; SIGNOFF FAIL: 22 pass; slack, electrical (25 slew pins), clocks (port skew 54.2 ps), drc and lvs not run (no GDS yet); mutants 27/30 20/20; power 23.7 mW"
+mutants_repaired_01,2026-12-25,6e57b96 / ca9baee,all levels,signoff --only bench mutants (RTL),,,,,,,,"repaired RTL: stage 29/30 19/20, hub 27/30 20/20, top 29/30 18/20 (bench of 6e57b96; the control survivor in stage 3's mark is caught by the part of ec8c95a, shown by hand); same survivors as release 1.2"

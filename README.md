@@ -11,28 +11,38 @@ times), `mau_hub` and `mau_top`.
 
 ![The segment after detailed routing, run release_signoff_03: the notch at lower left, the top's own logic above it, S0 to S2 along the top, the hub and S3 below](runs/img/mau_top_route.png)
 
-**Status: the partitions are signed off and the assembly meets timing flat;
-the segment is not signed off.** Release 1.2 (commit cf007ed, run
-release_signoff_04) repeated every figure of release 1.1 exactly, so the
-table keeps the run names of release 1.1 ("Release 1.2" below). One `make
-signoff` from an empty build folder, in a clean checkout of commit bbf7645
-(run release_signoff_03), built
-every level to GDS with its ECOs, wrote the hand-off views, ran `signoff run`
-on every level in both modes (`func`, `shift`) and ran the project's own
-checks.
+**Status: the RTL was repaired after release 1.2 and is not yet laid out to
+sign-off; the segment is not signed off.** Commits ee02a08, 3c7e53a and
+4f09e9a repaired three faults: every node now takes one power-on decision
+from the top, made from the overlap of the two resets at the ports and
+passed to the partitions on a new pin, `config_rst_n`; the held table keeps
+a waiting flag for every bank entry, so a HOLD is never lost; and a ring
+reset that cuts a `MEM_WRITE` stops its tries, so the cut write is done
+whole or not at all and the next frame is answered only by its own bubble.
+The bench has a test for each, which fails on the RTL before the repair.
 
-`mau_stage` and `mau_hub` give SIGNOFF PASS, in their runs inside `make
-signoff` (signoff_stage_11, signoff_hub_13) and under `--release`
-(release_stage_04, release_hub_05). The top is SIGNOFF OPEN on the outline
-goal and the channel check's fault (signoff_top_12), and passes its other 29
-checks. The flat timing of the whole assembly now passes setup and hold in
-both modes (+5.8 ps setup at SS, +0.4 ps hold at FF): the clock tree step
-splits the hub's one wide queue branch, whose late clock had made the hub
-put three hold buffers (332 ps at SS) on a scan input (partition_route_07). The own checks pass
-except the plain channels. Every miss stands in `signoff/pending` with its
-figure and cause, and "Release 1.1" below lists them.
+The layout of the repaired RTL (run release_signoff_05,
+`runs/release_signoff_05.rst`) routed both partitions to 0 router
+violations. The hub's routed ECO then lost 213 ps of setup and signs off as
+SIGNOFF FAIL (setup -208.4 ps, 25 slew pins, port skew 54.2 ps,
+signoff_hub_15), and the stage's routed ECO, which now repeats a feedthrough
+run that missed setup by 21.4 ps, was still routing at this commit. The top,
+the flat timing and the own checks have not been run on the repaired RTL.
+Each of these stands in `signoff/pending`.
 
-The figures below come from that run. See `runs/release_signoff_03.rst`,
+The table below therefore gives the figures of release 1.2 (commit cf007ed,
+run release_signoff_04), whose RTL is the one before the repair. That
+release repeated release 1.1 exactly, so the table keeps the run names of
+release 1.1. There `mau_stage` and `mau_hub` gave SIGNOFF PASS
+(signoff_stage_11, signoff_hub_13, and under `--release`), the top SIGNOFF
+OPEN on the outline goal and the channel check's fault (signoff_top_12),
+the flat timing passed (+5.8 ps setup at SS, +0.4 ps hold at FF), and the
+own checks passed except the plain channels. The repaired RTL adds 1,217
+cells to each stage (33,324), which widens the stage by 2.6 um at the same
+52% utilization, so the box of the repaired design will be wider than the
+one below (an estimate from the stage's floorplan; the top was not built).
+
+The figures of release 1.2 come from release_signoff_03's runs. See `runs/release_signoff_03.rst`,
 `runs/runs.csv`, `runs/signoff_*.txt` and `runs/own_checks_09.txt`. The bench
 gained rider rounds in `queue_threshold` after the release (commit 57c5552),
 so the bench, gate-level and mutant checks were run again on the same build,
@@ -48,6 +58,12 @@ one tag. Those checks were run again after each
 draws and survivors.
 
 ## Targets and results
+
+Release 1.2, the RTL before the repair (see the status above). On the
+repaired RTL all twelve bench runs pass, and `signoff run --only
+bench,mutants` catches 29 of 30 and 19 of 20 in the stage, 27 of 30 and 20
+of 20 in the hub and 29 of 30 and 18 of 20 in the top (mutants_repaired_01
+in `runs/runs.csv`), with the survivors of release 1.2.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -130,20 +146,25 @@ in 42 minutes (most of it in DRC), then the own checks in 28 minutes. Build prod
 
 Each is also in `signoff/pending`, with its figure.
 
-What is closed: the specification and interface (`doc/`), the review table,
-both Murphi models but for one listed miss, the reference model and bench
-(12 runs), coverage and mutants on every level with every survivor tested or
-explained, the four-state and scan shift simulations, the SLVT share, the IR
-drop of every level and summed, the clock balance across levels, the flat
-timing of the assembly in both modes, the floorplan and placement checks of
-CI, and every level's database routed without a router violation.
-`mau_stage` and `mau_hub` are signed off (SIGNOFF PASS, also under
-`--release`). The top passes every sign-off check but the outline goal and
-the channel check's fault. The hand-off views, the pin orders, the port
-budgets, the bus plan and the integration notes are in place (`make views`,
-`doc/`).
+What is closed on the repaired RTL: the specification and interface
+(`doc/`), the review table (R23 to R26 from a review of the repair), the
+reference model and bench (12 runs, with the tests of the three repairs),
+mutants on every level at the RTL, the four-state simulation, CI (commit
+c242ca3) and both partitions routed without a router violation. What was
+closed on release 1.2, the RTL before the repair, is in the table above:
+`mau_stage` and `mau_hub` signed off, the top passing every check but the
+outline goal and the channel check's fault, the flat timing, and the own
+checks but the channels. The hand-off views and pin orders in `doc/` are
+those of release 1.2 and lack the new `config_rst_n` pins.
 
 What is open:
+
+- The repaired RTL is not signed off (release_signoff_05): the hub's routed
+  ECO misses setup by 208.4 ps with 25 slew pins and 54.2 ps of port skew
+  (signoff_hub_15), the stage's routed ECO was still routing, and the top,
+  views, flat timing and own checks were not run. The hub's loss came with
+  the padding that the routed ECO now gives its new cells, which in turn
+  mended a router stop (DRT-1231) on that database; its cause is not found.
 
 - Top (signoff_top_12): the outline goal fails with the channels, and the
   channel check's fault cannot be judged while the channel check fails on
