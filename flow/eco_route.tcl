@@ -75,6 +75,29 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getMaster] [$inst getLocation]]
 }
 
+# Guides of the route
+# With overflow left in the design, the incremental global route also reroutes nets that cross the
+# overflow, though no pin of theirs changed. In the hub built for the cut MEM_WRITE's rules it gave
+# 1,564 untouched nets new wires; one of them (net6116) went from 124 to 353 um of guides and
+# 26.8 to 71.7 fF, and setup went from +5 to -208 ps (signoff_hub_15). Each net's guides are kept
+# here and given back to every net that this step does not route again, so that the detailed router
+# follows the routed design's guides everywhere but at the changed cells.
+proc guide_list {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+set routed_guides [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set routed_guides [$net getName] [guide_list $net]
+  }
+}
+
 set_parasitic_estimates
 set_routing_layers -signal $signal_layers(partition) -clock $clock_layers(partition)
 remove_fillers
@@ -253,20 +276,24 @@ set sized 0
 set copies 0
 set repeaters 0
 set left 0
-set failing {}
-foreach corner [list $slow_corner $fast_corner] {
-  tee -variable slew_report -quiet [list report_check_types -max_slew -scenes $corner -violators]
-  foreach line [split $slew_report "\n"] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-      set pin [get_pins -quiet $pin_name]
-      if {$pin ne ""} {
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
-          dict set failing [$net getName] $net
-        }
-      }
-    }
+# Nets to mend
+# A net is mended once its worst load slew at either corner exceeds the target, not only once it
+# breaks the limit, because the detailed route that follows moves nets that this step does not
+# touch. In the stage built for the held table's waiting flags, net3945 read 314.7 ps before that
+# route and 321.5 ps after it (partition_route_10), and its loads were the only pins over the limit.
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND} || [$net getFirstOutput] eq "NULL"} {
+    continue
   }
+  set slew [worst_load_slew $net]
+  if {$slew > $slew_target} {
+    lappend candidates [list $slew $net]
+  }
+}
+set failing {}
+foreach item [lsort -real -decreasing -index 0 $candidates] {
+  dict set failing [[lindex $item 1] getName] [lindex $item 1]
 }
 dict for {name net} $failing {
   set inst [[$net getFirstOutput] getInst]
@@ -363,17 +390,21 @@ foreach bterm [$block getBTerms] {
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  # The port keeps its net, which the repeater now drives, and the run's buffer drives a new net into
+  # the repeater. The netlist names a port's net after the port: with the port moved to a new net
+  # instead, the written netlist joined the old net to the port by name, and sign-off found two
+  # drivers on ft_o_data[180] and a loop through the repeater (stage_probe of partition_route_10).
   set repeater_name "feed_repeater_$feed_repeaters"
   set repeater [odb::dbInst_create $block [$inst getMaster] $repeater_name]
-  set repeated_net [odb::dbNet_create $block "${repeater_name}_net"]
-  $repeated_net setSigType [$net getSigType]
-  $bterm disconnect
-  $bterm connect $repeated_net
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $repeated_net
+  set feed_net [odb::dbNet_create $block "${repeater_name}_in"]
+  $feed_net setSigType [$net getSigType]
+  $driver disconnect
+  $driver connect $feed_net
+  [$repeater findITerm A] connect $feed_net
+  [$repeater findITerm Y] connect $net
   $repeater setLocation [expr {($driver_x + $port_x) / 2}] [expr {($driver_y + $port_y) / 2}]
   $repeater setPlacementStatus PLACED
-  lappend rerouted_nets $net $repeated_net
+  lappend rerouted_nets $net $feed_net
   incr feed_repeaters
   puts [format "eco_route: %s misses setup by %.1f ps, repeated half way by %s" [$bterm getName] \
     [expr {-$slack}] [[$inst getMaster] getName]]
@@ -473,6 +504,29 @@ dict for {name net} $dirty {
 }
 puts "eco_route: [llength $changed] new or resized cells, [dict size $dirty] nets to route again, $destroyed wires taken up"
 global_route -end_incremental
+
+set restored 0
+dict for {name guides} $routed_guides {
+  if {[dict exists $dirty $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [lsort [guide_list $net]] eq [lsort $guides]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  # A new guide goes to the head of the net's list, so they are made last first.
+  foreach item [lreverse $guides] {
+    lassign $item layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+  incr restored
+}
+puts "eco_route: $restored untouched nets given back their guides"
 
 # Detailed route
 set_routing_layers -signal $signal_layers(partition) -clock $clock_layers(partition)
