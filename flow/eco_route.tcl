@@ -1,4 +1,4 @@
-# Routed ECO: drivers for slew and buffers for hold on extracted parasitics, routed incrementally
+# Routed ECO: drivers for slew, clock branches and buffers for hold on extracted parasitics, then a new detailed route
 set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
 set role $::env(ROLE)
@@ -315,13 +315,15 @@ dict for {name net} $failing {
   }
   replace_cell [$inst getName] $original
 
-  # Copies and repeaters serve buffers and inverters only.
-  if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|INV)} $original]} {
+  # A macro's output stays. A copy takes one input, so only buffers and inverters are copied; a gate
+  # that no size mends gets a repeater for all its loads. In the hub, _37108_ drove _14261_ at 335 ps
+  # with no stronger size of its cell, and was left over the limit (partition_route_11).
+  if {[[$inst getMaster] isBlock]} {
     incr left
     puts [format "eco_route: %s drives %s at %.0f ps, and no size mends it" [$inst getName] $name $before_slew]
     continue
   }
-  if {[llength [$net getITerms]] < 5} {
+  if {[llength [$net getITerms]] < 5 || ![regexp {^(BUF|INV)} $original]} {
     set distance [repeat_net $net "slew_repeater_$repeaters"]
     incr repeaters
     puts [format "eco_route: %s drives %s at %.0f ps, repeated half way along its %s um" [$inst getName] $name \
@@ -366,6 +368,63 @@ foreach net [$block getNets] {
     $driver_name $before_slew $moved $loads]
 }
 puts "eco_route: $sized drivers resized, $copies signal and $leaf_copies clock drivers copied, $repeaters repeaters, $left nets left for slew"
+
+# Clock branches
+# The global route detours some clock nets round congestion. In the hub built for the cut
+# MEM_WRITE's rules, clknet_4_3__leaf_clk_regs ran 137 um of wire over sinks 53 um apart, its wire to
+# clkbuf_leaf_22_clk_regs took 51.8 ps at SS against 1.7 ps to its nearest sink, and that leaf's
+# flops, port registers among them, came up to 54 ps after the mean (port skew, signoff_hub_15). A
+# clock net whose latest sink's wire is more than 40 ps slower than its earliest sink's, four fifths
+# of sign-off's 50 ps port skew, is split like a slow leaf: a copy of its driver takes the half of
+# the sinks on the far side of their spread, and its new net is routed afresh. The stage's worst,
+# 36.3 ps on clknet_5_2__leaf_clk_regs, passed sign-off's port skew.
+set branch_spread_limit 40.0
+proc wire_spread {net} {
+  set driver [$net getFirstOutput]
+  set driver_pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set start [get_property $driver_pin arrival_max_rise]
+  set earliest ""
+  set latest ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {$arrival eq "" || $start eq ""} {
+      continue
+    }
+    set wire [expr {$arrival - $start}]
+    if {$earliest eq "" || $wire < $earliest} {
+      set earliest $wire
+    }
+    if {$latest eq "" || $wire > $latest} {
+      set latest $wire
+    }
+  }
+  if {$earliest eq ""} {
+    return 0.0
+  }
+  return [expr {$latest - $earliest}]
+}
+set branch_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver_inst [[$net getFirstOutput] getInst]
+  if {![regexp {^(BUF|INV)} [[$driver_inst getMaster] getName]] || [llength [$net getITerms]] < 3} {
+    continue
+  }
+  set spread [wire_spread $net]
+  if {$spread <= $branch_spread_limit} {
+    continue
+  }
+  lassign [split_loads $net "clock_branch_split_$branch_copies"] moved loads
+  incr branch_copies
+  puts [format "eco_route: clock net %s of %s spreads %.1f ps over its sinks' wires, %d of its %d sinks moved to a copy" \
+    [$net getName] [$driver_inst getName] $spread $moved $loads]
+}
+puts "eco_route: $branch_copies clock branches split"
 
 # Feedthrough runs
 # A stage's feedthrough bit is one buffer at its ft_i pin driving the run to ft_o (mau_stage.tcl).
@@ -527,6 +586,27 @@ dict for {name guides} $routed_guides {
   incr restored
 }
 puts "eco_route: $restored untouched nets given back their guides"
+
+# Every wire goes
+# The detailed router keeps a routed net's wires and mends round them, and a new or moved cell
+# beside them can leave a pin with no access point: the stage's routed ECO with 36 new or resized
+# cells stopped on DRT-1231 at g_lane[0].u_alu.phv_value[42]_reg/D, on a net it had not touched,
+# and the hub's, before the padding above, at candidate_tag[1253]_reg/SI. Mending round the kept wires
+# also took 100 minutes in the stage and 140 in the hub, against 74 and 94 for the route from
+# nothing. So every signal and clock wire is taken up, and the level is routed again in full along
+# the guides of its route, which differ only at the changed cells.
+set taken_up 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr taken_up
+  }
+}
+puts "eco_route: $taken_up wires taken up for a full detailed route"
 
 # Detailed route
 set_routing_layers -signal $signal_layers(partition) -clock $clock_layers(partition)
