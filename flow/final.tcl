@@ -7,7 +7,7 @@ source flow/partition_reports.tcl
 set_thread_count $::env(THREADS)
 
 read_libraries [list $slow_corner $fast_corner]
-read_db $out_dir/9_eco_route.odb
+read_db $out_dir/10_eco_swap.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 file mkdir $out_dir/reports

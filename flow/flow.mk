@@ -109,7 +109,7 @@ build/$(1)/8_eco.odb: build/$(1)/8_eco.inputs
 	$$(call flow_openroad,$(1),flow/eco.tcl,8_eco_repair,ROLE=repair)
 	$$(call flow_openroad,$(1),flow/eco.tcl,8_eco_apply,ROLE=apply)
 
-# Routed ECO: buffers for slew and hold on extracted parasitics, routed incrementally
+# Routed ECO: drivers for slew, clock branches and buffers for hold on extracted parasitics, routed again
 build/$(1)/9_eco_route.inputs: flow-force build/$(1)/8_eco.odb $(FLOW_COMMON) flow/eco_route.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	$$(flow_stamp)
 
@@ -117,7 +117,15 @@ build/$(1)/9_eco_route.odb: build/$(1)/9_eco_route.inputs
 	$$(call flow_openroad,$(1),flow/eco_route.tcl,9_eco_extract,ROLE=extract)
 	$$(call flow_openroad,$(1),flow/eco_route.tcl,9_eco_route,ROLE=repair)
 
-build/$(1)/final.inputs: flow-force build/$(1)/9_eco_route.odb $(FLOW_COMMON) flow/final.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
+# Last swaps for setup on the routed ECO's extracted wires, applied to the routed database
+build/$(1)/10_eco_swap.inputs: flow-force build/$(1)/9_eco_route.odb $(FLOW_COMMON) flow/eco_swap.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
+	$$(flow_stamp)
+
+build/$(1)/10_eco_swap.odb: build/$(1)/10_eco_swap.inputs
+	$$(call flow_openroad,$(1),flow/eco_swap.tcl,10_eco_swap_repair,ROLE=repair)
+	$$(call flow_openroad,$(1),flow/eco_swap.tcl,10_eco_swap_apply,ROLE=apply)
+
+build/$(1)/final.inputs: flow-force build/$(1)/10_eco_swap.odb $(FLOW_COMMON) flow/final.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	$$(flow_stamp)
 
 build/$(1)/final.odb: build/$(1)/final.inputs

@@ -160,3 +160,6 @@ partition_route_08,2026-12-25,0a3b457 (RTL of 4f09e9a),mau_stage,swap ECO (extra
 partition_route_09,2026-12-25,0a3b457 (RTL of 4f09e9a),mau_hub,routed ECO and final (extracted),-0.208,-8.578,0.000,121,0,17140,37932,"release_signoff_05: groute -82 ps; route 0 violations; swap ECO +5 ps setup, -3 ps hold at FF; routed ECO stopped on DRT-1231 (no access point on a scan flop's SI beside a new cell), then with one site of padding routed to 0 but lost 213 ps of setup and left 25 slew pins (worst 934 ps); cause open"
 signoff_hub_15,2026-12-25,0c4707c,mau_hub,signoff (both modes),-0.2084,-8.578,0.0002,,,17140,37930,"release_signoff_05 hub; SIGNOFF FAIL: 22 pass; slack, electrical (25 slew pins), clocks (port skew 54.2 ps), drc and lvs not run (no GDS yet); mutants 27/30 20/20; power 23.7 mW"
 mutants_repaired_01,2026-12-25,6e57b96 / ca9baee,all levels,signoff --only bench mutants (RTL),,,,,,,,"repaired RTL: stage 29/30 19/20, hub 27/30 20/20, top 29/30 18/20 (bench of 6e57b96; the control survivor in stage 3's mark is caught by the part of ec8c95a, shown by hand); same survivors as release 1.2"
+partition_route_10,2026-12-25,952e447 + guides of 5576b43,mau_stage,routed ECO and final (extracted),0.000,0.000,0.003,32,0,12802,33324,"routed ECO from the swap ECO of partition_route_08 with the route's guides given back to 225 untouched nets: 0 router violations after 28 iterations (the run before stood at about 3,800 after 11); final setup +0.0 ps, hold +3 ps at FF; a sign-off probe (stage_probe, runs/stage_probe_01.txt) failed on structure, equiv and rtl (two drivers and a loop on ft_o_data[180] from the feedthrough repeater) and on electrical (net3945: 321.5 ps at two pins, 314.7 ps before the route); slack, clocks, drc, lvs and gatesim passed"
+partition_route_11,2026-12-25,952e447 + guides of 5576b43,mau_hub,routed ECO (detailed route only),,,,121,0,17140,37932,"routed ECO from the swap ECO of release_signoff_05 with the route's guides given back to 39 untouched nets (net6116 among them): 0 router violations after 2 h 22 min of detailed route; the run then stopped (STA-0341) because its script was replaced while it ran, so no database and no timing were written"
+partition_route_12,2026-12-25,5576b43,mau_stage,routed ECO (stopped),,,,32,,12802,33324,"every net over the 290 ps target mended (23 resized, 6 copies, 36 new or resized cells): the detailed router, mending round the kept wires, stopped on DRT-1231 at g_lane[0].u_alu.phv_value[42]_reg/D in its second iteration"
