@@ -163,3 +163,6 @@ mutants_repaired_01,2026-12-25,6e57b96 / ca9baee,all levels,signoff --only bench
 partition_route_10,2026-12-25,952e447 + guides of 5576b43,mau_stage,routed ECO and final (extracted),0.000,0.000,0.003,32,0,12802,33324,"routed ECO from the swap ECO of partition_route_08 with the route's guides given back to 225 untouched nets: 0 router violations after 28 iterations (the run before stood at about 3,800 after 11); final setup +0.0 ps, hold +3 ps at FF; a sign-off probe (stage_probe, runs/stage_probe_01.txt) failed on structure, equiv and rtl (two drivers and a loop on ft_o_data[180] from the feedthrough repeater) and on electrical (net3945: 321.5 ps at two pins, 314.7 ps before the route); slack, clocks, drc, lvs and gatesim passed"
 partition_route_11,2026-12-25,952e447 + guides of 5576b43,mau_hub,routed ECO (detailed route only),,,,121,0,17140,37932,"routed ECO from the swap ECO of release_signoff_05 with the route's guides given back to 39 untouched nets (net6116 among them): 0 router violations after 2 h 22 min of detailed route; the run then stopped (STA-0341) because its script was replaced while it ran, so no database and no timing were written"
 partition_route_12,2026-12-25,5576b43,mau_stage,routed ECO (stopped),,,,32,,12802,33324,"every net over the 290 ps target mended (23 resized, 6 copies, 36 new or resized cells): the detailed router, mending round the kept wires, stopped on DRT-1231 at g_lane[0].u_alu.phv_value[42]_reg/D in its second iteration"
+partition_route_13,2026-12-25,5fd8dc0 (RTL of 4f09e9a),mau_stage,routed ECO (full reroute) and last swaps (extracted),0.004,0.000,0.005,32,0,12802,33324,"routed ECO of commit 1276d68 from the swap ECO of release_signoff_05: 23 drivers resized, 6 copies, the ft_o_data[180] repeater (36 new or resized cells), 443 untouched nets given back their guides, every wire taken up and the stage routed again in 77 min to 0 violations; setup -3.0 ps after it (key_select[21]_reg into the hash), +4 ps after 9 swaps of eco_swap.tcl; no slew or capacitance pin over; picture runs/img/mau_stage_route.png"
+signoff_stage_13,2026-12-25,5fd8dc0,mau_stage,signoff (both modes),0.0044,0.000,0.0046,,0,12802,33321,"partition_route_13; SIGNOFF FAIL on slack only: the pending row mau_stage:slack had no miss under it; every other check passed (runs/signoff_stage_13.txt)"
+signoff_stage_14,2026-12-25,5fd8dc0 + pending row removed,mau_stage,signoff (both modes),0.0044,0.000,0.0046,,0,12802,33321,"partition_route_13; SIGNOFF PASS, 28 checks (runs/signoff_stage_14.txt); port skew 47.6 ps, clock slew 34.6 ps at TT, IR drop 0.96%, power 40.0 mW; mutants 29/30 19/20 with the survivors of release 1.2"

@@ -22,19 +22,19 @@ mau_stage,bench_stale_return_cycles,4
 mau_stage,bench_throughput_mpps,1000
 mau_stage,bench_workload_from_ns,9840.5
 mau_stage,bench_workload_to_ns,12511.5
-mau_stage,cell_area_um2,6002.22
-mau_stage,core_area_um2,12009.3
-mau_stage,die_area_um2,12488.9
+mau_stage,cell_area_um2,6182.47
+mau_stage,core_area_um2,12317.2
+mau_stage,die_area_um2,12802.4
 mau_stage,excepted_endpoints,4284
 mau_stage,exceptions,10
-mau_stage,hold_slack_ns,0.002386
+mau_stage,hold_slack_ns,0.004645
 mau_stage,max_delays_ns,1
 mau_stage,period_ns,1
-mau_stage,power_mw,39.4464
-mau_stage,setup_slack_ns,0.005056
-mau_stage,synth_cells,32107
-mau_stage,timed_endpoints,33338
-mau_stage,wire_length_um,436861
+mau_stage,power_mw,40.037
+mau_stage,setup_slack_ns,0.004439
+mau_stage,synth_cells,33321
+mau_stage,timed_endpoints,34282
+mau_stage,wire_length_um,442974
 mau_top,bench_ring_write_cycles,5
 mau_top,bench_stale_return_cycles,4
 mau_top,bench_throughput_mpps,1000

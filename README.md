@@ -11,24 +11,32 @@ times), `mau_hub` and `mau_top`.
 
 ![The segment after detailed routing, run release_signoff_03: the notch at lower left, the top's own logic above it, S0 to S2 along the top, the hub and S3 below](runs/img/mau_top_route.png)
 
-**Status: the RTL was repaired after release 1.2 and is not yet laid out to
-sign-off; the segment is not signed off.** Commits ee02a08, 3c7e53a and
-4f09e9a repaired three faults: every node now takes one power-on decision
-from the top, made from the overlap of the two resets at the ports and
-passed to the partitions on a new pin, `config_rst_n`; the held table keeps
-a waiting flag for every bank entry, so a HOLD is never lost; and a ring
-reset that cuts a `MEM_WRITE` stops its tries, so the cut write is done
-whole or not at all and the next frame is answered only by its own bubble.
-The bench has a test for each, which fails on the RTL before the repair.
+**Status: the RTL was repaired after release 1.2. On the repaired RTL
+`mau_stage` is signed off (SIGNOFF PASS, signoff_stage_14, flow of commit
+5fd8dc0); `mau_hub` is being laid out again, and the top, the views, the flat
+timing and the own checks have not been run; the segment is not signed
+off.** Commits ee02a08, 3c7e53a and 4f09e9a repaired three faults: every
+node now takes one power-on decision from the top, made from the overlap
+of the two resets at the ports and passed to the partitions on a new pin,
+`config_rst_n`; the held table keeps a waiting flag for every bank entry,
+so a HOLD is never lost; and a ring reset that cuts a `MEM_WRITE` stops its
+tries, so the cut write is done whole or not at all and the next frame is
+answered only by its own bubble. The bench has a test for each, which fails
+on the RTL before the repair.
 
-The layout of the repaired RTL (run release_signoff_05,
-`runs/release_signoff_05.rst`) routed both partitions to 0 router
-violations. The hub's routed ECO then lost 213 ps of setup and signs off as
-SIGNOFF FAIL (setup -208.4 ps, 25 slew pins, port skew 54.2 ps,
-signoff_hub_15), and the stage's routed ECO, which now repeats a feedthrough
-run that missed setup by 21.4 ps, was still routing at this commit. The top,
-the flat timing and the own checks have not been run on the repaired RTL.
-Each of these stands in `signoff/pending`.
+The stage of the repaired RTL (partition_route_13) is 33,321 cells after
+synthesis on a 105.84 x 120.96 um die (12,802 um2), and signs off with
++4.4 ps of setup at SS, +4.6 ps of hold at FF, 47.6 ps of port skew and
+no slew or capacitance pin over (signoff_stage_14,
+`runs/signoff_stage_14.txt`). Its routed ECO now gives the nets it does
+not touch the guides of their route back, mends every net over 290 ps,
+and routes the level again in full; a last swap stage mends the few
+picoseconds of setup that the new route moves. The hub's first routed ECO
+on the repaired RTL signed off as SIGNOFF FAIL (setup -208.4 ps, 25 slew
+pins, port skew 54.2 ps, signoff_hub_15), from detours that its
+incremental global route gave nets and one clock branch; its run with the
+same repairs (partition_route_14) had not finished at this commit. Each
+open item stands in `signoff/pending`.
 
 The table below therefore gives the figures of release 1.2 (commit cf007ed,
 run release_signoff_04), whose RTL is the one before the repair. That
@@ -130,16 +138,19 @@ ASAP7 kit is taken from `$FLOW_HOME/platforms/asap7`.
     make cases     # regenerate the bench cases from the reference model
     make bench     # signoff's design and bench checks at the top
 
-A partition takes about 85 minutes (stage, 7 threads) to two hours (hub,
-6 threads, with its routed ECO) from RTL to its abstract, most of it in
-detailed routing, and the top about 25 minutes on 14 threads once the
+The routed ECO now routes each partition again in full: 83 minutes on the
+stage in partition_route_13 (7 threads), on top of its first detailed route
+of about 75 minutes, so a partition takes about three hours from RTL to its
+abstract (from the steps' logs; no build from an empty folder has been
+timed with this flow), and the top about 25 minutes on 14 threads once the
 partitions' views exist. Those thread counts are the Makefile's defaults,
 since detailed routing repeats exactly only at a fixed count, and
-`THREADS=n` on the command line overrides them. `SIGNOFF_JOBS=7 make -j2
-signoff` from an empty build folder took 4 h 4 min on 15 cores
-(release_signoff_03): the partitions side by side, the top, the views in
-18 minutes, the partitions' sign-off side by side in 17 minutes, the top's
-in 42 minutes (most of it in DRC), then the own checks in 28 minutes. Build products go to
+`THREADS=n` on the command line overrides them. Before the routed ECO
+routed in full, `SIGNOFF_JOBS=7 make -j2 signoff` from an empty build folder
+took 4 h 4 min on 15 cores (release_signoff_03): the partitions side by
+side, the top, the views in 18 minutes, the partitions' sign-off side by
+side in 17 minutes, the top's in 42 minutes (most of it in DRC), then the
+own checks in 28 minutes. Build products go to
 `build/`, which may be a link to a cache folder.
 
 ## Open items
@@ -150,7 +161,7 @@ What is closed on the repaired RTL: the specification and interface
 (`doc/`), the review table (R23 to R26 from a review of the repair), the
 reference model and bench (12 runs, with the tests of the three repairs),
 mutants on every level at the RTL, the four-state simulation, CI (commit
-c242ca3) and both partitions routed without a router violation. What was
+c242ca3) and `mau_stage`, signed off (signoff_stage_14). What was
 closed on release 1.2, the RTL before the repair, is in the table above:
 `mau_stage` and `mau_hub` signed off, the top passing every check but the
 outline goal and the channel check's fault, the flat timing, and the own
@@ -159,12 +170,12 @@ those of release 1.2 and lack the new `config_rst_n` pins.
 
 What is open:
 
-- The repaired RTL is not signed off (release_signoff_05): the hub's routed
-  ECO misses setup by 208.4 ps with 25 slew pins and 54.2 ps of port skew
-  (signoff_hub_15), the stage's routed ECO was still routing, and the top,
-  views, flat timing and own checks were not run. The hub's loss came with
-  the padding that the routed ECO now gives its new cells, which in turn
-  mended a router stop (DRT-1231) on that database; its cause is not found.
+- The repaired RTL is not signed off as a segment. `mau_stage` passes
+  (signoff_stage_14). The hub's routed ECO of signoff_hub_15 missed setup by
+  208.4 ps with 25 slew pins and 54.2 ps of port skew; the repaired routed
+  ECO (commit 1276d68) and the last swap stage (commit 5fd8dc0) were still
+  running on the hub (partition_route_14) at this commit. The top, views,
+  flat timing, own checks, pin orders and port slack wait for it.
 
 - Top (signoff_top_12): the outline goal fails with the channels, and the
   channel check's fault cannot be judged while the channel check fails on
