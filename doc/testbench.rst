@@ -1482,6 +1482,15 @@ the response code inverted in stage 3 and in
 the hub
 =============================================  =================================
 
+On the repaired RTL (commit 4f09e9a) with the bench of commit 44a5125, the
+same seed draws from changed code, so the numbers move by one after the
+second survivor (bench_top_seed2c). That draw caught 25 of 30, with one
+more proved equivalent (83.3%, 85% needed, so it still fails), and 18 of
+the 20. Its survivors are 1, 2, 12 and 18 (1, 2, 11 and 17 above), 30 (one
+XOR of the hub's tag hash inverted, as 29 above) and the control pair 105
+and 108 (as above). Survivor 20 and the bridge's 104 of the earlier draw
+were not among them; whether they were drawn again was not traced.
+
 Survivors 1 and 20 change which entry a bank write or read reaches in a
 bank that the idle reads of ``consistency`` cover, but those reads put
 nothing into the PHV. We tried to send each read into a PHV word, and the

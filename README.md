@@ -13,9 +13,9 @@ times), `mau_hub` and `mau_top`.
 
 **Status: the RTL was repaired after release 1.2. On the repaired RTL
 `mau_stage` is signed off (SIGNOFF PASS, signoff_stage_14, flow of commit
-5fd8dc0); `mau_hub` is being laid out again, and the top, the views, the flat
-timing and the own checks have not been run; the segment is not signed
-off.** Commits ee02a08, 3c7e53a and 4f09e9a repaired three faults: every
+5fd8dc0); `mau_hub` is not, since its routed ECO did not converge, and the
+top, the views, the flat timing and the own checks have not been run; the
+segment is not signed off.** Commits ee02a08, 3c7e53a and 4f09e9a repaired three faults: every
 node now takes one power-on decision from the top, made from the overlap
 of the two resets at the ports and passed to the partitions on a new pin,
 `config_rst_n`; the held table keeps a waiting flag for every bank entry,
@@ -34,9 +34,13 @@ and routes the level again in full; a last swap stage mends the few
 picoseconds of setup that the new route moves. The hub's first routed ECO
 on the repaired RTL signed off as SIGNOFF FAIL (setup -208.4 ps, 25 slew
 pins, port skew 54.2 ps, signoff_hub_15), from detours that its
-incremental global route gave nets and one clock branch; its run with the
-same repairs (partition_route_14) had not finished at this commit. Each
-open item stands in `signoff/pending`.
+incremental global route gave nets and one clock branch. Its run with the
+same repairs (partition_route_14) changed 79 cells, and its full detailed
+route did not converge: 461 router violations after 16 iterations and
+2 h 35 min, when it was stopped, where the hub's first route reached 0 after
+33. The hub, and with it the top, the views, the flat timing and the own
+checks, are therefore not run on the repaired RTL. Each open item stands in
+`signoff/pending`.
 
 The table below therefore gives the figures of release 1.2 (commit cf007ed,
 run release_signoff_04), whose RTL is the one before the repair. That
@@ -173,9 +177,13 @@ What is open:
 - The repaired RTL is not signed off as a segment. `mau_stage` passes
   (signoff_stage_14). The hub's routed ECO of signoff_hub_15 missed setup by
   208.4 ps with 25 slew pins and 54.2 ps of port skew; the repaired routed
-  ECO (commit 1276d68) and the last swap stage (commit 5fd8dc0) were still
-  running on the hub (partition_route_14) at this commit. The top, views,
-  flat timing, own checks, pin orders and port slack wait for it.
+  ECO (commit 1276d68) changed 79 cells in the hub (partition_route_14), and
+  its full detailed route did not converge (461 violations after 16
+  iterations). The hub's routing is near its limit: its first route took
+  33 iterations to reach 0, and its congestion map after global routing
+  shows most of the die at 80 to 100% of its routing resources
+  (release_signoff_05, `runs/img/mau_hub_congestion_release05.png`). The top, views, flat timing, own checks, pin
+  orders and port slack wait for the hub.
 
 - Top (signoff_top_12): the outline goal fails with the channels, and the
   channel check's fault cannot be judged while the channel check fails on
@@ -200,9 +208,11 @@ What is open:
   with `SALU_COUNT` at its lowest accepted value, so 14 SRAM macros instead of
   22. The hub alone is about 38,000 cells against 18,000.
 - Bench: a second mutant draw of the top (`--seed 2`, not the sign-off's
-  draw) catches 24 of 30 and 17 of 20 (bench_top_seed2b). One survivor
-  cannot be seen at the ports, and eight are open (test plan, "A second
-  draw").
+  draw) catches 25 of 30 and 18 of 20 on the repaired RTL
+  (bench_top_seed2c, `runs/bench_top_seed2c.txt`), below the 85% bar of
+  the first group; it caught 24 and 17 before the repair
+  (bench_top_seed2b). One survivor cannot be seen at the ports, and the
+  others are open (test plan, "A second draw").
 - Models: `message_protocol` needs seven replays under the configuration mark
   against its bound of five (model checking, case 11).
 - A configuration reset stops the tries of a `MEM_WRITE`: a try already on
