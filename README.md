@@ -183,7 +183,9 @@ What is open:
   33 iterations to reach 0, and its congestion map after global routing
   shows most of the die at 80 to 100% of its routing resources
   (release_signoff_05, `runs/img/mau_hub_congestion_release05.png`). The top, views, flat timing, own checks, pin
-  orders and port slack wait for the hub.
+  orders and port slack wait for the hub. A scratch run that mended only
+  the nets over the 320 ps limit (49 cells, hub_eco_trial_01, not the
+  flow) routed to 0 violations in 33 iterations; its timing was not read.
 
 - Top (signoff_top_12): the outline goal fails with the channels, and the
   channel check's fault cannot be judged while the channel check fails on
