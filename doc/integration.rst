@@ -214,11 +214,11 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
 Both are active low and must be driven synchronous to their own clock. Each
-passes two registers in the top and a register at every partition pin, so
-a partition enters reset three edges after the port. The top holds the
-partitions in reset until it knows whether the reset was a power-on, so
-they leave a core reset 9 edges after ``rst_n`` rises and a power-on 11
-edges after the later of the two rises.
+passes two registers in the top and a register at every partition pin, so a
+partition enters reset three edges after the port. The top holds the
+partitions in reset until it knows whether the reset was a power-on, so they
+leave a core reset 9 edges after ``rst_n`` rises and a power-on 11 edges after
+``rst_n`` rises, also while ``cfg_rst_n`` is still low.
 
 =========================  =====================================================
 rule                       value
@@ -240,11 +240,10 @@ credits                    the parser clears its count while ``rst_n`` is low,
 =========================  =====================================================
 
 Shorter pulses let packets or ring bytes that were in flight through
-(interface specification, "Reset pulses"). A shorter overlap or gap than
-those in the table can go either way, because ``cfg_rst_n`` crosses into
-``clk`` through a synchronizer. After a power-on the partitions leave reset,
-and the credits come back, up to 11 ``clk`` cycles after the later of the two
-resets has ended.
+(interface specification, "Reset pulses"). A shorter overlap or gap than those
+in the table can go either way, because ``cfg_rst_n`` crosses into ``clk``
+through a synchronizer. After a power-on the partitions leave reset 11 ``clk``
+cycles after ``rst_n`` has risen, and the credits come back after that.
 
 Configuration ring
 ------------------

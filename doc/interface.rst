@@ -60,20 +60,20 @@ come out of ``cfg_out`` as short frames. Pulses of the minimum length and
 longer behave as the plan's "Clocks, resets and modes" says, with an access
 in the first cycle after the pulse.
 
-The two resets give a power-on, which also returns the configuration
-registers of every node to their reset values, when they are low together
-at the ports for at least 2 ``clk`` cycles. Each reset is driven from rising
-edges of its own clock, within its input delay, and counts as low from the
-edge that drives it low to the edge that drives it high. A
-reset that begins at least 1 ``clk`` cycle after the other has ended acts
-alone and keeps every node's configuration registers. With a shorter overlap
-or gap either can happen, because ``cfg_rst_n`` crosses into ``clk`` through a
-synchronizer. The top takes this decision once for every node, and it holds
-the partitions in core reset until the decision is known and, after a
-power-on, until their configuration registers are reset. The partitions
-therefore leave a core reset 9 ``clk`` edges after ``rst_n`` rises, and a
-power-on 11 edges after the later of the two resets rises. The hub returns
-its credits after that.
+The two resets give a power-on, which also returns the configuration registers
+of every node to their reset values, when they are low together at the ports
+for at least 2 ``clk`` cycles. Each reset is driven from rising edges of its
+own clock, within its input delay, and counts as low from the edge that drives
+it low to the edge that drives it high. A reset that begins at least 1 ``clk``
+cycle after the other has ended acts alone and keeps every node's
+configuration registers. With a shorter overlap or gap either can happen,
+because ``cfg_rst_n`` crosses into ``clk`` through a synchronizer. The top
+takes this decision once for every node, and it holds the partitions in core
+reset until the decision is known and, after a power-on, until their
+configuration registers are reset. The partitions therefore leave a core reset
+9 ``clk`` edges after ``rst_n`` rises, and a power-on 11 edges after ``rst_n``
+rises, also while ``cfg_rst_n`` is still low. The hub returns its credits
+after that.
 
 A configuration reset cuts a ``MEM_WRITE`` that the hub has taken and not
 answered. The hub sends no further try of it once its node has seen the

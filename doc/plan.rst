@@ -676,12 +676,12 @@ values only on a power-on reset, when both resets are low together. The top
 decides this once for every node. It takes ``cfg_rst_n`` into ``clk`` through
 a synchronizer from its first register, compares it with ``rst_n`` delayed to
 match, and passes the result to its head node and, on ``config_rst_n``, to
-every partition. The top holds the partitions in core reset until the
-decision for a core reset is known, so they leave it 9 edges after
-``rst_n`` rises, and after a power-on until their configuration registers
-are reset, 11 edges after the later reset rises. A packet therefore never
-meets configuration that is about to be reset. The interface specification
-("Reset pulses") gives the overlap that makes a power-on.
+every partition. The top holds the partitions in core reset until the decision
+for a core reset is known, so they leave it 9 edges after ``rst_n`` rises, and
+after a power-on until their configuration registers are reset, 11 edges after
+``rst_n`` rises, also while ``cfg_rst_n`` is still low. A packet therefore
+never meets configuration that is about to be reset. The interface
+specification ("Reset pulses") gives the overlap that makes a power-on.
 
 A core reset drops every packet in flight, empties the queue and the input
 buffer, clears reservations, holds, configuration marks and flow filters,
