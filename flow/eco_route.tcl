@@ -277,17 +277,24 @@ set copies 0
 set repeaters 0
 set left 0
 # Nets to mend
-# A net is mended once its worst load slew at either corner exceeds the target, not only once it
-# breaks the limit, because the detailed route that follows moves nets that this step does not
-# touch. In the stage built for the held table's waiting flags, net3945 read 314.7 ps before that
-# route and 321.5 ps after it (partition_route_10), and its loads were the only pins over the limit.
+# In the stage a net is mended once its worst load slew at either corner exceeds the target, not only
+# once it breaks the limit, because the detailed route that follows moves nets that this step does
+# not touch. In the stage built for the held table's waiting flags, net3945 read 314.7 ps before
+# that route and 321.5 ps after it (partition_route_10), and its loads were the only pins over the
+# limit. The hub mends only the nets over the 320 ps limit: with every net over the target mended
+# (79 new or resized cells), its full detailed route still had 461 violations after 16 iterations
+# (partition_route_14); with the nets over the limit only (49 cells) the same route reached 0 in 33
+# iterations (hub_eco_trial_01). Its congestion map reads 80 to 100% over most of the die, so every
+# cell added to it costs the router. A mended net is still sized down to the target.
+set eco_slew_select [dict get {mau_stage 290.0 mau_hub 320.0} $level]
+puts [format "eco_route: nets over %.0f ps are mended, each to %.0f ps" $eco_slew_select $slew_target]
 set candidates {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND} || [$net getFirstOutput] eq "NULL"} {
     continue
   }
   set slew [worst_load_slew $net]
-  if {$slew > $slew_target} {
+  if {$slew > $eco_slew_select} {
     lappend candidates [list $slew $net]
   }
 }
