@@ -169,3 +169,5 @@ signoff_stage_14,2026-12-25,5fd8dc0 + pending row removed,mau_stage,signoff (bot
 partition_route_14,2026-12-25,5fd8dc0 (RTL of 4f09e9a),mau_hub,routed ECO (stopped in detailed route),,,,121,461,17140,37932,"routed ECO of commit 1276d68 from the swap ECO of release_signoff_05: 34 drivers resized, 4 copies, 17 repeaters (three for gates that no size mends), one clock branch split (clknet_4_3__leaf_clk_regs, 50.1 ps spread) and 5 hold buffers, 79 new or resized cells; 288 untouched nets given back their guides and every wire taken up; the full detailed route went 26,259 / 10,635 / 10,910 / 3,903 ... 566 / 478 / 473 / 461 violations in 16 iterations and 2 h 35 min (the hub's first route: 163 after 12, 0 after 33), each late iteration about 30 minutes, and was stopped; no database"
 bench_top_seed2c,2026-12-25,47e2b97 (RTL of 4f09e9a),mau_top,signoff --only bench mutants --seed 2 (RTL),,,,,,,,"a second draw, not the sign-off's: 25 of 30 caught (1 more proved equivalent; 83.3%, 85% needed) and 18 of 20; survivors 1, 2, 12, 18, 30 and control 105, 108 (runs/bench_top_seed2c.txt)"
 hub_eco_trial_01,2026-12-25,02695fa with the slew selection at 320 ps (scratch copy; not the flow),mau_hub,routed ECO (detailed route),,,,121,0,17140,37932,"scratch run from the swap ECO of release_signoff_05, the routed ECO of the flow but mending only nets over the 320 ps limit: 6 drivers resized, 4 copies, 15 repeaters, the clock branch split and hold buffers, 49 new or resized cells (partition_route_14: 79); its full detailed route reached 0 violations in 33 iterations (25,273 / 9,263 / ... / 68 after 13), like the hub's first route; no timing was read and no sign-off run; database in the build cache only"
+partition_route_15,2026-12-25,9c38de8 and f9a03e9 (RTL of 4f09e9a),mau_stage,routed ECO and last swaps (extracted),0.004,0.000,0.005,32,0,12802,33324,"the routed ECO of commit 9c38de8 (per-level slew selection; the stage keeps 290 ps) and the swap ECO of commit f9a03e9 run again on the stage of partition_route_13: the same 36 new or resized cells and 0 router violations, the same 9 swaps and no hold swap; the swap ECO's database came out with the same content as before, so the content stamps kept final.odb, the GDS and the abstracts of partition_route_13 (signoff_stage_14 stands for it)"
+partition_route_16,2026-12-25,9c38de8 and f9a03e9 (RTL of 4f09e9a),mau_hub,routed ECO (full reroute) and last swaps (extracted),0.003,0.000,-0.0002,121,0,17140,37932,"routed ECO mending only nets over the 320 ps limit, to 290 ps: 6 drivers resized, 4 copies, 15 repeaters, the clock branch clknet_4_3__leaf_clk_regs split with its feeder upsized, hold buffers; 49 new or resized cells (the decisions of hub_eco_trial_01); full detailed route 0 violations in 33 iterations (1 h 22 min at 6 threads); swap ECO: 13 swaps for setup (-24.3 to +5.3 ps), then 45 hold swaps to slower threshold voltages, the last at a 1 ps setup floor (hold at FF -7.6 to -0.2 ps, setup +2.8 ps at SS, read by this flow's extraction); 9 slew pins over 320 ps after the route, all on nets the ECO made or mended (signoff_hub_16)"

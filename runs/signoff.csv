@@ -4,19 +4,19 @@ mau_hub,bench_stale_return_cycles,4
 mau_hub,bench_throughput_mpps,1000
 mau_hub,bench_workload_from_ns,9840.5
 mau_hub,bench_workload_to_ns,12511.5
-mau_hub,cell_area_um2,8750.51
+mau_hub,cell_area_um2,8787.91
 mau_hub,core_area_um2,16576.9
 mau_hub,die_area_um2,17139.5
 mau_hub,excepted_endpoints,5828
 mau_hub,exceptions,10
-mau_hub,hold_slack_ns,0.000413
+mau_hub,hold_slack_ns,0.000318
 mau_hub,max_delays_ns,1
 mau_hub,period_ns,1
-mau_hub,power_mw,23.7108
-mau_hub,setup_slack_ns,0.00508
-mau_hub,synth_cells,37968
-mau_hub,timed_endpoints,48296
-mau_hub,wire_length_um,595092
+mau_hub,power_mw,23.6757
+mau_hub,setup_slack_ns,0.002823
+mau_hub,synth_cells,37930
+mau_hub,timed_endpoints,48304
+mau_hub,wire_length_um,580187
 mau_stage,bench_ring_write_cycles,5
 mau_stage,bench_stale_return_cycles,4
 mau_stage,bench_throughput_mpps,1000
