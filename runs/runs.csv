@@ -171,3 +171,6 @@ bench_top_seed2c,2026-12-25,47e2b97 (RTL of 4f09e9a),mau_top,signoff --only benc
 hub_eco_trial_01,2026-12-25,02695fa with the slew selection at 320 ps (scratch copy; not the flow),mau_hub,routed ECO (detailed route),,,,121,0,17140,37932,"scratch run from the swap ECO of release_signoff_05, the routed ECO of the flow but mending only nets over the 320 ps limit: 6 drivers resized, 4 copies, 15 repeaters, the clock branch split and hold buffers, 49 new or resized cells (partition_route_14: 79); its full detailed route reached 0 violations in 33 iterations (25,273 / 9,263 / ... / 68 after 13), like the hub's first route; no timing was read and no sign-off run; database in the build cache only"
 partition_route_15,2026-12-25,9c38de8 and f9a03e9 (RTL of 4f09e9a),mau_stage,routed ECO and last swaps (extracted),0.004,0.000,0.005,32,0,12802,33324,"the routed ECO of commit 9c38de8 (per-level slew selection; the stage keeps 290 ps) and the swap ECO of commit f9a03e9 run again on the stage of partition_route_13: the same 36 new or resized cells and 0 router violations, the same 9 swaps and no hold swap; the swap ECO's database came out with the same content as before, so the content stamps kept final.odb, the GDS and the abstracts of partition_route_13 (signoff_stage_14 stands for it)"
 partition_route_16,2026-12-25,9c38de8 and f9a03e9 (RTL of 4f09e9a),mau_hub,routed ECO (full reroute) and last swaps (extracted),0.003,0.000,-0.0002,121,0,17140,37932,"routed ECO mending only nets over the 320 ps limit, to 290 ps: 6 drivers resized, 4 copies, 15 repeaters, the clock branch clknet_4_3__leaf_clk_regs split with its feeder upsized, hold buffers; 49 new or resized cells (the decisions of hub_eco_trial_01); full detailed route 0 violations in 33 iterations (1 h 22 min at 6 threads); swap ECO: 13 swaps for setup (-24.3 to +5.3 ps), then 45 hold swaps to slower threshold voltages, the last at a 1 ps setup floor (hold at FF -7.6 to -0.2 ps, setup +2.8 ps at SS, read by this flow's extraction); 9 slew pins over 320 ps after the route, all on nets the ECO made or mended (signoff_hub_16)"
+top_route_12,2026-12-25,f9a03e9 (RTL of 4f09e9a),mau_top,final (extracted),-0.0082,-0.0111,0.0101,0,0,154079,1788,"the top's first build on the repaired RTL, with the stage of partition_route_13 and the hub of partition_route_16: box 555.12 x 277.56 um (the wider stage); 0 router violations; its own reports after the swap ECO read setup -8.2 ps at SS into u_hub/in_data[310] (40 delay stages swapped, no setup swap found) and one slew pin over (wire3047/A 362.6 ps); layout picture runs/img/mau_top_route.png"
+signoff_top_14,2026-12-25,f9a03e9,mau_top,signoff (both modes),-0.01408,,0.016352,,0,154079,1788,"top_route_12; SIGNOFF FAIL: 23 checks pass; failed: slack (setup -14.1 ps at SS, in_phv_data[310] to u_hub/in_data[310], 4 endpoints), clocks (port skew 73.4 ps at u_reset.core_first_reg; clock slew 64.1 ps at TT at u_config.u_cfg_node.request_reg/CLK), ir (2.43% VDD, 2.09% VSS against the top's 2%), electrical (wire3047/A 362.6 ps), levels (the hub's run failed); open: goals (154,079 um2), faults; mutants 29/30 and 19/20; power 187.8 mW (runs/signoff_top_14.txt)"
+own_checks_11,2026-12-25,f9a03e9,all,own checks,0.0044,,-0.0255,,,,,"build of top_route_12: floorplans, four-state, scan shift (157 chains, 42,510 flops, longest 281), SLVT share 5.13% and clock tree (52 boundaries) pass; channels fail (16.0 and 19.0 um), IR sum fails (VDD 3.39% at u_stage2, VSS 2.68%), flat timing fails on hold (-25.5 ps at FF, scan_in[154] to the top's station_data[509]_reg/SI; setup +4.4 ps at SS, the crossing into u_hub/in_data[310] +11.0 ps) (runs/own_checks_11.txt)"
