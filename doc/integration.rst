@@ -13,11 +13,14 @@ The release build is run release_signoff_03 of release 1.1 (sign-off runs
 signoff_stage_11, signoff_hub_13 and signoff_top_12, flat timing and own
 checks in flat_timing_09 and own_checks_09). Each figure below names its
 run. A few were read on earlier builds of the same floorplan and say so. The
-RTL was repaired after that build (plan, "RTL freeze"), and the repaired
-design has not been built to sign-off (run release_signoff_05), so the
-layout figures below are those of the RTL before the repair, whose stages
-are 2.6 um narrower and have no ``config_rst_n`` pin. The reset rules below
-are those of the repaired RTL.
+RTL was repaired after that build (plan, "RTL freeze"). The repaired design
+has been built once (top_route_12, a box of 555.12 x 277.56 um, 154,079
+um2) and is not signed off (signoff_hub_16 and signoff_top_14 fail; the
+project overview, "Open items"), so the layout figures below are those of
+the RTL before the repair, whose stages are 2.6 um narrower and have no
+``config_rst_n`` pin. The pin order tables ("Pin orders") are generated from
+the build of top_route_12. The reset rules below are those of the repaired
+RTL.
 
 Outline
 -------
