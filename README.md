@@ -38,7 +38,8 @@ own checks own_checks_11 (`runs/`). On that build:
   setup with 13 threshold-voltage swaps and hold with 45 swaps to slower
   threshold voltages. The hub signs off with +2.8 ps of setup at SS, +0.3 ps
   of hold at FF and 30.8 ps of port skew, but 9 pins over the slew limit
-  (worst 482 ps), all on nets that the ECO made or mended, or beside them.
+  (worst 482 ps): six on nets that the ECO made or mended, three on nets
+  that it did not touch.
 - The top misses setup by 14.1 ps into the hub's `in_data[310]` pin, whose
   path inside the hub runs through three hold buffers; the flat timing of
   the same build gives that crossing +11.0 ps. It also misses the port
