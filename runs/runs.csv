@@ -174,3 +174,4 @@ partition_route_16,2026-12-25,9c38de8 and f9a03e9 (RTL of 4f09e9a),mau_hub,route
 top_route_12,2026-12-25,f9a03e9 (RTL of 4f09e9a),mau_top,final (extracted),-0.0082,-0.0111,0.0101,0,0,154079,1788,"the top's first build on the repaired RTL, with the stage of partition_route_13 and the hub of partition_route_16: box 555.12 x 277.56 um (the wider stage); 0 router violations; its own reports after the swap ECO read setup -8.2 ps at SS into u_hub/in_data[310] (40 delay stages swapped, no setup swap found) and one slew pin over (wire3047/A 362.6 ps); layout picture runs/img/mau_top_route.png"
 signoff_top_14,2026-12-25,f9a03e9,mau_top,signoff (both modes),-0.01408,,0.016352,,0,154079,1788,"top_route_12; SIGNOFF FAIL: 23 checks pass; failed: slack (setup -14.1 ps at SS, in_phv_data[310] to u_hub/in_data[310], 4 endpoints), clocks (port skew 73.4 ps at u_reset.core_first_reg; clock slew 64.1 ps at TT at u_config.u_cfg_node.request_reg/CLK), ir (2.43% VDD, 2.09% VSS against the top's 2%), electrical (wire3047/A 362.6 ps), levels (the hub's run failed); open: goals (154,079 um2), faults; mutants 29/30 and 19/20; power 187.8 mW (runs/signoff_top_14.txt)"
 own_checks_11,2026-12-25,f9a03e9,all,own checks,0.0044,,-0.0255,,,,,"build of top_route_12: floorplans, four-state, scan shift (157 chains, 42,510 flops, longest 281), SLVT share 5.13% and clock tree (52 boundaries) pass; channels fail (16.0 and 19.0 um), IR sum fails (VDD 3.39% at u_stage2, VSS 2.68%), flat timing fails on hold (-25.5 ps at FF, scan_in[154] to the top's station_data[509]_reg/SI; setup +4.4 ps at SS, the crossing into u_hub/in_data[310] +11.0 ps) (runs/own_checks_11.txt)"
+partition_route_17,2026-12-25,9783686 (RTL of 4f09e9a),mau_hub,routed ECO (full reroute) and last swaps (extracted),0.005,0.000,-0.0101,121,0,17140,37932,"routed ECO mending the hub's nets over 320 ps to 260 ps, a repeater instead of a copy where the copy's feeder stands over 30 um away: 3 drivers resized, 22 repeaters, no signal copy, the clock branch clknet_4_3__leaf_clk_regs split with its feeder upsized as before, hold buffers; 49 new or resized cells; full detailed route 0 violations in 35 iterations (2 h 11 min at 6 threads, beside other runs); swap ECO: setup +5.1 ps, 84 hold swaps, hold at FF -17 to -10.1 ps left on scan paths into u_intake.partial_tag[42]_reg/SI, u_intake.partial_tag[14]_reg/SI and reg_rdata[13]_reg/SI; 4 slew pins over 320 ps (worst _46784_/C2 331 ps), against 9 (worst 482 ps) in partition_route_16; port registers at most 37.7 ps from their mean; this flow's own extraction, in a second build folder, not the build of the README's figures"
