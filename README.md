@@ -156,24 +156,24 @@ build above; they carry the misses below.
 
 What is open:
 
-- `mau_hub`: 9 pins over the 320 ps slew limit (signoff_hub_16). Three
-  are the inputs of copies whose feeding SDFHx4 flops drive 50 to 55 fF of
-  routed wire (449 to 482 ps), one is behind a driver that the ECO sized to
-  289 ps and that read 340 ps once routed again, two are behind the ECO's
-  repeaters (332 and 340 ps), and three are on nets that the ECO did not
-  touch (320 to 327 ps), moved by the full detailed route that follows it.
-  Mending every net over 290 ps (79 cells, partition_route_14) did not
-  converge in detailed routing. A third routed ECO (commit 9783686,
-  partition_route_17, in a second build folder) mended the hub's nets to
-  260 ps and put repeaters where copies would have been fed from over
-  30 um away: it routed to 0 violations in 35 iterations and left 4 slew
-  pins (worst 331 ps), but hold at FF read -10.1 ps on scan paths into
+- `mau_hub`: 9 pins over the 320 ps slew limit (signoff_hub_16). Three are the
+  inputs of copies whose feeding SDFHx4 flops drive 50 to 55 fF of routed wire
+  (449 to 482 ps), one is behind a driver that the ECO sized to 289 ps and
+  that read 340 ps once routed again, two are behind the ECO's repeaters (332
+  and 340 ps), and three are on nets that the ECO did not touch (320 to 327
+  ps), moved by the full detailed route that follows it. Mending every net
+  over 290 ps (79 cells, partition_route_14) did not converge in detailed
+  routing. A third routed ECO (commit 9783686, since reverted,
+  partition_route_17, in a second build folder) mended the hub's nets to 260
+  ps and put repeaters where copies would have been fed from over 30 um away:
+  it routed to 0 violations in 35 iterations and left 4 slew pins (worst 331
+  ps), but hold at FF read -10.1 ps on scan paths into
   `u_intake.partial_tag[42]_reg/SI` and two others by the flow's own
   extraction, which the hold swaps could not mend. In both runs the hold
-  misses sit under the clock branch next to the one that the routed ECO
-  split, whose shared feeder it upsized: in partition_route_16 the clock at
-  `u_intake.partial_tag[67]_reg` came out 12.5 ps later at FF than before
-  the ECO. The README's build keeps partition_route_16.
+  misses that the routed ECO left sit under the clock branch next to the one that the routed ECO split,
+  whose shared feeder it upsized: in partition_route_16 the clock at
+  `u_intake.partial_tag[67]_reg` came out 12.5 ps later at FF than before the
+  ECO. The README's build keeps partition_route_16.
 - Top (signoff_top_14), first built on the repaired RTL: setup -14.1 ps into
   `u_hub/in_data[310]`, whose path in the hub runs through three hold
   buffers (two of them added by the hub's routed ECO after its clock-branch
