@@ -170,10 +170,11 @@ What is open:
   ps), but hold at FF read -10.1 ps on scan paths into
   `u_intake.partial_tag[42]_reg/SI` and two others by the flow's own
   extraction, which the hold swaps could not mend. In both runs the hold
-  misses that the routed ECO left sit under the clock branch next to the one that the routed ECO split,
-  whose shared feeder it upsized: in partition_route_16 the clock at
-  `u_intake.partial_tag[67]_reg` came out 12.5 ps later at FF than before the
-  ECO. The README's build keeps partition_route_16.
+  misses that the routed ECO left sit under the clock branch next to the one
+  that the routed ECO split, whose shared feeder it upsized: in
+  partition_route_16 the clock at `u_intake.partial_tag[67]_reg` came out 12.5
+  ps later at FF than before the ECO. The README's build keeps
+  partition_route_16.
 - Top (signoff_top_14), first built on the repaired RTL: setup -14.1 ps into
   `u_hub/in_data[310]`, whose path in the hub runs through three hold
   buffers (two of them added by the hub's routed ECO after its clock-branch
