@@ -31,13 +31,15 @@ commit 4f09e9a): the stage of partition_route_13 (its run with the flow
 of f9a03e9, partition_route_15, gave a database with the same content),
 the hub of partition_route_16 and the top of top_route_12, with the
 sign-off runs signoff_stage_14, signoff_hub_16 and signoff_top_14 and the
-own checks own_checks_11 (`runs/`). On that build:
+own checks own_checks_11 (`runs/`). The flow of the latest commit is the
+same for every level (a later routed ECO of the hub, partition_route_17,
+was tried and its settings reverted; see "Open items"). On that build:
 
 - The hub's routed ECO mended only the nets over the 320 ps limit (49 new
   or resized cells) and routed to 0 violations; the swap ECO then mended
   setup with 13 threshold-voltage swaps and hold with 45 swaps to slower
-  threshold voltages. The hub signs off with +2.8 ps of setup at SS, +0.3 ps
-  of hold at FF and 30.8 ps of port skew, but 9 pins over the slew limit
+  threshold voltages. The hub's sign-off run reads +2.8 ps of setup at SS,
+  +0.3 ps of hold at FF and 30.8 ps of port skew, but 9 pins over the slew limit
   (worst 482 ps): six on nets that the ECO made or mended, three on nets
   that it did not touch.
 - The top misses setup by 14.1 ps into the hub's `in_data[310]` pin, whose
