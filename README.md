@@ -179,8 +179,8 @@ What is open:
   partition_route_16.
 - Top (signoff_top_14), first built on the repaired RTL: setup -14.1 ps into
   `u_hub/in_data[310]`, whose path in the hub runs through three hold
-  buffers (two of them added by the hub's routed ECO after its clock-branch
-  copy made the input registers' clock later); the flat timing gives the
+  buffers (two of them added by the hub's routed ECO, partition_route_16,
+  whose cause on this path has not been traced); the flat timing gives the
   crossing +11.0 ps, so the hub's timing view is about 25 ps more pessimistic
   there. Port register skew 73.4 ps at `u_reset.core_first_reg`, the first
   register of the power-on decision that the repair added. Clock slew 64.1 ps
