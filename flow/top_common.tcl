@@ -164,6 +164,36 @@ proc partition_reset_chain {inst} {
   error "[$inst getName]/rst_n is not driven by a register of its own"
 }
 
+# The register that takes the core reset port, past its port and hold buffers. It is a port
+# register for sign-off's port skew, and it stands where the reset logic is, far from the clock
+# port: on the top's register tree it came 73.4 ps after the mean of the clk flops at SS
+# (signoff_top_14). It therefore takes a feed of its own, as the partitions' reset registers do.
+proc core_reset_register {} {
+  set bterm [[ord::get_db_block] findBTerm rst_n]
+  if {$bterm eq "NULL"} {
+    error "the top has no rst_n port"
+  }
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads [$net getITerms]
+    if {[$net getFirstOutput] ne "NULL"} {
+      set loads [lsearch -all -inline -not -exact $loads [$net getFirstOutput]]
+    }
+    if {[llength $loads] != 1} {
+      error "rst_n: [$net getName] has [llength $loads] loads, not one"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      error "rst_n: [$inst getName] is neither a buffer nor a register"
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  error "rst_n reaches no register within eight buffers"
+}
+
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }

@@ -22,10 +22,10 @@ set buffer_master [$db findMaster BUFx12$cell_suffix]
 set delay_master [$db findMaster BUFx4f$cell_suffix]
 
 # Partition clock pins off the tree
-# The tree builder would put the partitions on a macro tree of their own. We build the top's
-# register tree alone and give each partition clock pin a feed of its own from the clock port. The
+# The tree builder would put the partitions on a macro tree of their own. The top's register tree
+# is built alone, and each partition clock pin gets a feed of its own from the clock port. The
 # partitions' reset registers stand next to the partitions' pins, far from the other registers of
-# the top, and take feeds of their own too.
+# the top, and take feeds of their own too, as does the register behind the core reset port.
 set clock_ports {}
 set partition_pins {}
 foreach clock [all_clocks] {
@@ -39,20 +39,23 @@ foreach clock [all_clocks] {
     }
   }
 }
+set fed_registers [list [core_reset_register]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set register [lindex [partition_reset_chain $inst] end]
-    set clock_pin [$register findITerm CLK]
-    set found 0
-    dict for {clock_name port} $clock_ports {
-      if {[$clock_pin getNet] eq [lindex $port 1]} {
-        dict lappend partition_pins $clock_name $clock_pin
-        set found 1
-      }
+    lappend fed_registers [lindex [partition_reset_chain $inst] end]
+  }
+}
+foreach register $fed_registers {
+  set clock_pin [$register findITerm CLK]
+  set found 0
+  dict for {clock_name port} $clock_ports {
+    if {[$clock_pin getNet] eq [lindex $port 1]} {
+      dict lappend partition_pins $clock_name $clock_pin
+      set found 1
     }
-    if {!$found} {
-      error "clock tree: [$register getName] is not clocked straight from a clock port"
-    }
+  }
+  if {!$found} {
+    error "clock tree: [$register getName] is not clocked straight from a clock port"
   }
 }
 dict for {clock_name pins} $partition_pins {
@@ -102,6 +105,113 @@ foreach inst [$block getInsts] {
   }
   puts [format "clock tree: %s input wire %.1f um, %d buffers" [$inst getName] $length [llength $points]]
 }
+detailed_placement
+
+# Nets of the register trees, found from the clock ports through buffers and inverters
+proc tree_nets {} {
+  global block
+  set nets {}
+  set queue {}
+  foreach clock [all_clocks] {
+    lappend queue [[$block findBTerm [get_name [lindex [get_property $clock sources] 0]]] getNet]
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc net_loads {net} {
+  return [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+}
+
+# Leaf drivers at their registers
+# repair_clock_nets cuts a long clock wire but leaves its last buffer where the cut fell, and the
+# placer then moves it to a free row: one drove 17 cfg_clk flops from 20 um beside them over
+# 46 um of wire, and the farthest saw 64.1 ps of slew at TT against sign-off's 60 ps
+# (signoff_top_14). A tree net whose loads are all registers, and whose driver stands more than
+# 15 um from their centre, gets a BUFx12 at that centre that takes them all.
+set leaf_drivers 0
+foreach net [tree_nets] {
+  set driver [$net getFirstOutput]
+  set loads [net_loads $net]
+  if {$driver eq "NULL" || [llength $loads] < 2} {
+    continue
+  }
+  set registers 1
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    if {![[[$load getInst] getMaster] isSequential]} {
+      set registers 0
+      break
+    }
+    lassign [$load getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {!$registers} {
+    continue
+  }
+  set centre_x [um [expr {$sum_x / [llength $loads]}]]
+  set centre_y [um [expr {$sum_y / [llength $loads]}]]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [expr {abs([um $driver_x] - $centre_x) + abs([um $driver_y] - $centre_y)}]
+  if {$distance <= 15.0} {
+    continue
+  }
+  lassign [nearest_free $centre_x $centre_y] i j
+  insert_chain clock_leaf $net $loads [list [list [expr {($i + 0.5) * $grid_step}] [expr {($j + 0.5) * $grid_step}]]]
+  incr leaf_drivers
+  puts [format "clock tree: %s drove %d registers from %.1f um off their centre, now a leaf buffer there" \
+    [$net getName] [llength $loads] $distance]
+}
+puts "clock tree: $leaf_drivers leaf buffers at their registers"
+
+# Long tree wires
+# Where the cut points fall over a partition, the placer moves the buffers to the nearest free rows
+# on either side: one BUFx4f then drove 108 um of wire over u_stage1 to a partition configuration
+# reset register, with 362.6 ps of slew at SS against 320 (signoff_top_14). A tree net whose
+# farthest load stands more than 50 um from its driver takes the tree's root buffer as its driver.
+set strong_drivers 0
+foreach net [tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[$inst getMaster] eq [$db findMaster $clock_root_buffer] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set farthest 0.0
+  foreach load [net_loads $net] {
+    lassign [$load getAvgXY] found x y
+    set farthest [expr {max($farthest, [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]])}]
+  }
+  if {$farthest <= 50.0} {
+    continue
+  }
+  puts [format "clock tree: %s (%s) drives %.1f um, now %s" [$inst getName] [[$inst getMaster] getName] \
+    $farthest $clock_root_buffer]
+  $inst swapMaster [$db findMaster $clock_root_buffer]
+  incr strong_drivers
+}
+puts "clock tree: $strong_drivers long tree wires given the root buffer"
 detailed_placement
 
 # Feeds
@@ -175,11 +285,14 @@ proc shift_feed {pin_name stages} {
 # tree is delayed at its root by whole stages first. Each feed then takes the stages that bring its
 # partition's flops within about half a stage of its target at the slow corner. The stage
 # delay is measured on the root's stages, and later rounds take out what the estimate missed.
-# Routed and extracted, the partitions' clk flops came 34 to 67 ps later against the top's at SS
-# than this step had set them (top_route_02), mostly because the top's own tree came out 44 ps
-# faster than its placement estimate. The clk feeds are therefore set 45 ps early here, and the ECO
-# stage trims what is left. The cfg_clk feeds moved by under 20 ps and aim at the mean.
-set feed_targets [dict create clk -45e-12 cfg_clk 0.0]
+# The clk feeds once aimed 45 ps early, because routed and extracted the partitions' clk flops had
+# come 34 to 67 ps later than this step set them (top_route_02). In top_route_12 they came within
+# -12 to +10 ps of what this step set, so 45 ps early left them 36 to 55 ps early at SS, more
+# than the ECO's swaps could take back (the hub 37.3 ps early, and the top's setup into the hub's
+# inputs missed by 14.1 ps in signoff_top_14). Against the top's own flops, they also come 22 to
+# 40 ps later at FF than at SS. The clk feeds therefore aim 15 ps early at SS, about midway between
+# the corners, and the ECO trims what is left at both. The cfg_clk feeds aim at the mean.
+set feed_targets [dict create clk -15e-12 cfg_clk 0.0]
 set stage_delay 22e-12
 set root_stages {}
 set changed 1
@@ -286,8 +399,35 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 # Hold
 # The HB delay cells are barred with the other small drives and freed here alone, as in the
 # partitions. The 6 ps margin covers what flat timing across the levels reads worse.
+#
+# Flat timing counts each scan input from the registers behind it, and for the top's own chains
+# these are mostly partition flops, which come earlier than the top's own (at FF 47 to 59 ps before
+# the top's mean in own_checks_11). The heads of the top's chains then missed hold by 25.5 ps at FF
+# there, while the top's run, which counts from the top's mean, met it. Hold into them is therefore
+# repaired against a minimum input delay 60 ps early, and the SDC's own is read again after.
+set own_scan_ports {}
+foreach port [get_ports scan_in*] {
+  foreach pin [all_fanout -from $port -endpoints_only -flat] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend own_scan_ports $port
+      break
+    }
+  }
+}
+if {![llength $own_scan_ports]} {
+  error "clock tree: no scan input reaches the top's own registers"
+}
+set ring_scan_names [lmap port $::ring_scan_in {get_full_name $port}]
+foreach port $own_scan_ports {
+  set clock [expr {[get_full_name $port] in $ring_scan_names ? "cfg_clk" : "clk"}]
+  set_input_delay {*}[port_clock $clock $port] -min -60 $port
+  puts "clock tree: hold into the top's chains repaired from [get_full_name $port] ($clock) 60 ps early"
+}
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 50
+read_sdc constraints/mau_top.func.sdc
+unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose

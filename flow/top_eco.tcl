@@ -64,7 +64,7 @@ proc delay_stages {chain} {
 
 proc feed_pins {} {
   global block
-  set pins {}
+  set pins [list [[core_reset_register] findITerm CLK]]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
