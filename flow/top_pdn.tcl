@@ -17,12 +17,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # (the kit's widest) every 6 um. Each rail then has a third of both layers,
 # because M9 alone, at 0.4 ohm a square, drops several percent between bumps
 # 50 um apart. M7 straps join the mesh to the rails of the top's rows and, over
-# the partitions, to their M6 straps. They are kept to one pair every 10.8 um,
-# because the corridors need M7 for signals.
+# the partitions, to their M6 straps. Each partition draws its current through
+# the crossings of these straps with its own, and with one pair every 10.8 um
+# the top's drop reached 2.43% on VDD at S2 and 2.09% on VSS at S3 against its
+# 2.0% (signoff_top_14). With one pair every 5.4 um, the drop of the same
+# floorplan and partition powers, by the grid solver with sign-off's layer
+# resistances, read 1.72% and 1.61%; with pairs twice as wide every 10.8 um,
+# 2.20%. A pair every 5.4 um takes a quarter of M7, which the corridors also
+# need for signals.
 define_pdn_grid -name top_grid -voltage_domains CORE
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top_grid -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid top_grid -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
 
