@@ -167,8 +167,8 @@ foreach net [tree_nets] {
   if {!$registers} {
     continue
   }
-  set centre_x [um [expr {$sum_x / [llength $loads]}]]
-  set centre_y [um [expr {$sum_y / [llength $loads]}]]
+  set centre_x [um [expr {int($sum_x / [llength $loads])}]]
+  set centre_y [um [expr {int($sum_y / [llength $loads])}]]
   lassign [$driver getAvgXY] found driver_x driver_y
   set distance [expr {abs([um $driver_x] - $centre_x) + abs([um $driver_y] - $centre_y)}]
   if {$distance <= 15.0} {
