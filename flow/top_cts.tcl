@@ -407,7 +407,7 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 # repaired against a minimum input delay 60 ps early, and the SDC's own is read again after.
 set own_scan_ports {}
 foreach port [get_ports scan_in*] {
-  foreach pin [all_fanout -from $port -endpoints_only -flat] {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
       lappend own_scan_ports $port
