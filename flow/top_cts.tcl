@@ -408,8 +408,7 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 set own_scan_ports {}
 foreach port [get_ports scan_in*] {
   foreach pin [get_fanout -from $port -endpoints_only -flat] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni {mau_stage mau_hub}} {
       lappend own_scan_ports $port
       break
     }
