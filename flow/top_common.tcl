@@ -164,34 +164,44 @@ proc partition_reset_chain {inst} {
   error "[$inst getName]/rst_n is not driven by a register of its own"
 }
 
-# The register that takes the core reset port, past its port and hold buffers. It is a port
-# register for sign-off's port skew, and it stands where the reset logic is, far from the clock
-# port: on the top's register tree it came 73.4 ps after the mean of the clk flops at SS
-# (signoff_top_14). It therefore takes a feed of its own, as the partitions' reset registers do.
-proc core_reset_register {} {
-  set bterm [[ord::get_db_block] findBTerm rst_n]
-  if {$bterm eq "NULL"} {
-    error "the top has no rst_n port"
+# The registers that take the reset ports, past their port and hold buffers: rst_n's in the clk
+# domain and cfg_rst_n's in the cfg_clk domain. Each is a port register for sign-off's port skew,
+# and each stands where the reset logic is, far from its clock port: on the top's register trees
+# the core one came 73.4 ps after the mean of the clk flops at SS (signoff_top_14), and the ring one
+# 86.5 ps after the cfg_clk mean once the trees' leaf drivers stood at their registers. They
+# therefore take feeds of their own, as the partitions' reset registers do.
+proc reset_port_registers {} {
+  set registers {}
+  foreach port_name {rst_n cfg_rst_n} {
+    set bterm [[ord::get_db_block] findBTerm $port_name]
+    if {$bterm eq "NULL"} {
+      error "the top has no $port_name port"
+    }
+    set net [$bterm getNet]
+    set register ""
+    for {set depth 0} {$depth < 8 && $register eq ""} {incr depth} {
+      set loads [$net getITerms]
+      if {[$net getFirstOutput] ne "NULL"} {
+        set loads [lsearch -all -inline -not -exact $loads [$net getFirstOutput]]
+      }
+      if {[llength $loads] != 1} {
+        error "$port_name: [$net getName] has [llength $loads] loads, not one"
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {[[$inst getMaster] isSequential]} {
+        set register $inst
+      } elseif {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        error "$port_name: [$inst getName] is neither a buffer nor a register"
+      } else {
+        set net [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$register eq ""} {
+      error "$port_name reaches no register within eight buffers"
+    }
+    lappend registers $register
   }
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set loads [$net getITerms]
-    if {[$net getFirstOutput] ne "NULL"} {
-      set loads [lsearch -all -inline -not -exact $loads [$net getFirstOutput]]
-    }
-    if {[llength $loads] != 1} {
-      error "rst_n: [$net getName] has [llength $loads] loads, not one"
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {[[$inst getMaster] isSequential]} {
-      return $inst
-    }
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      error "rst_n: [$inst getName] is neither a buffer nor a register"
-    }
-    set net [[$inst findITerm Y] getNet]
-  }
-  error "rst_n reaches no register within eight buffers"
+  return $registers
 }
 
 proc um {dbu} {

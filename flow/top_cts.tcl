@@ -25,7 +25,7 @@ set delay_master [$db findMaster BUFx4f$cell_suffix]
 # The tree builder would put the partitions on a macro tree of their own. The top's register tree
 # is built alone, and each partition clock pin gets a feed of its own from the clock port. The
 # partitions' reset registers stand next to the partitions' pins, far from the other registers of
-# the top, and take feeds of their own too, as does the register behind the core reset port.
+# the top, and take feeds of their own too, as do the registers behind the two reset ports.
 set clock_ports {}
 set partition_pins {}
 foreach clock [all_clocks] {
@@ -39,7 +39,7 @@ foreach clock [all_clocks] {
     }
   }
 }
-set fed_registers [list [core_reset_register]]
+set fed_registers [reset_port_registers]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend fed_registers [lindex [partition_reset_chain $inst] end]

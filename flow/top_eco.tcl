@@ -64,7 +64,7 @@ proc delay_stages {chain} {
 
 proc feed_pins {} {
   global block
-  set pins [list [[core_reset_register] findITerm CLK]]
+  set pins [lmap register [reset_port_registers] {$register findITerm CLK}]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
