@@ -164,7 +164,7 @@ proc partition_reset_chain {inst} {
   error "[$inst getName]/rst_n is not driven by a register of its own"
 }
 
-# The registers that take the reset ports, past their port and hold buffers: rst_n's in the clk
+# The registers that take the reset ports at D, past their port and hold buffers: rst_n's in the clk
 # domain and cfg_rst_n's in the cfg_clk domain. Each is a port register for sign-off's port skew,
 # and each stands where the reset logic is, far from its clock port: on the top's register trees
 # the core one came 73.4 ps after the mean of the clk flops at SS (signoff_top_14), and the ring one
@@ -177,28 +177,28 @@ proc reset_port_registers {} {
     if {$bterm eq "NULL"} {
       error "the top has no $port_name port"
     }
-    set net [$bterm getNet]
-    set register ""
-    for {set depth 0} {$depth < 8 && $register eq ""} {incr depth} {
-      set loads [$net getITerms]
-      if {[$net getFirstOutput] ne "NULL"} {
-        set loads [lsearch -all -inline -not -exact $loads [$net getFirstOutput]]
-      }
-      if {[llength $loads] != 1} {
-        error "$port_name: [$net getName] has [llength $loads] loads, not one"
-      }
-      set inst [[lindex $loads 0] getInst]
-      if {[[$inst getMaster] isSequential]} {
-        set register $inst
-      } elseif {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        error "$port_name: [$inst getName] is neither a buffer nor a register"
-      } else {
-        set net [[$inst findITerm Y] getNet]
+    # Through port, hold and repair buffers only; other gates that read the port are left aside.
+    set found {}
+    set queue [list [$bterm getNet]]
+    for {set visited 0} {[llength $queue] && $visited < 64} {incr visited} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach load [$net getITerms] {
+        if {$load eq [$net getFirstOutput]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[[$inst getMaster] isSequential] && [[$load getMTerm] getName] eq "D"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
       }
     }
-    if {$register eq ""} {
-      error "$port_name reaches no register within eight buffers"
+    if {[llength $found] != 1} {
+      error "$port_name reaches [llength $found] registers through buffers, not one"
     }
+    set register [lindex $found 0]
     lappend registers $register
   }
   return $registers
