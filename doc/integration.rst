@@ -179,7 +179,8 @@ layer       supply
 ==========  ===================================================================
 M9, M8      2 um straps in VDD and VSS pairs every 6 um over the whole L
 M7          0.544 um straps in pairs every 10.8 um, down to the top's rows and
-            onto the partitions' M6 straps
+            onto the partitions' M6 straps; over the partitions a second pair
+            between each two, every 5.4 um
 M5, M6      the partitions' own strap pairs every 5.4 um; M6 carries their
             supply pins
 M1, M2      rails of the rows

@@ -522,20 +522,25 @@ partition's ECO stage swaps a tree buffer whose sinks see more than 75 ps at
 SS to its fastest flavour (partition_eco_02).
 
 The top builds its own register tree with the tree builder and gives every
-partition clock pin, and every partition's reset register, a feed of its own:
-a chain of BUFx12 from the clock port along the channels, one every 60 um.
-Delay stages in the smaller BUFx4f stand at the head of a feed, or at the root
-of the top's own tree when the partitions come later than the top's flops.
-The tree step counts the stages on placement estimates, against the insertion
-delay that each partition's timing view gives its clock pin. Once routed and
-extracted, the top's own tree came out 44 ps faster than estimated and the
-partitions' flops 34 to 67 ps later against the top's than set
-(top_route_02), so the tree step now sets the ``clk`` feeds 45 ps early. The
-ECO stage of the top then measures every feed again on the extracted wires
-and swaps delay stages between the threshold-voltage flavours, which moves a
-feed by a few ps a stage without touching a wire. The partitions' trees and
-the top's scale apart between SS and FF by up to 35 ps on the hub, so a feed
-is set where the worse of its two corners is smallest.
+partition clock pin, every partition's two reset registers (of ``rst_n`` and
+of ``config_rst_n``) and the register behind each reset port (``rst_n`` and
+``cfg_rst_n``, both port registers) a feed of its own: a chain of BUFx12 from the clock port along the channels, one every
+60 um. Delay stages in the smaller BUFx4f stand at the head of a feed, or at
+the root of the top's own tree when the partitions come later than the top's
+flops. The tree step counts the stages on placement estimates, against the
+insertion delay that each partition's timing view gives its clock pin. It sets
+the ``clk`` feeds 15 ps early at SS: once routed and extracted, the feeds came
+within -12 to +10 ps of what the tree step had set, and against the top's own
+flops they come 22 to 40 ps later at FF than at SS (top_route_12). The ECO
+stage of the top then measures every feed again on the extracted wires and
+swaps delay stages between the threshold-voltage flavours, which moves a feed
+by a few ps a stage without touching a wire, and sets each feed where the
+worse of its two corners is smallest.
+
+The long clock wires of the top's tree are cut every 50 um, but the placer
+moves a cut's buffer to the nearest free row when the cut falls over a
+partition. After the cut, a leaf whose driver stands more than 15 um from the
+centre of its registers gets a BUFx12 at that centre.
 
 Clock arrivals across the levels follow from the hold budgets of the
 boundaries between them. The first plan derived one figure for all of them: a

@@ -135,17 +135,17 @@ proc write_clock_report {file} {
   puts [join $lines "\n"]
 }
 
-# The register that drives a partition's rst_n pin, with the inverters or buffers between them.
-# The pin must be the only load of its net, so that the register serves this pin alone; the
-# register's own output also carries its scan chain.
-proc partition_reset_chain {inst} {
-  set pin [$inst findITerm rst_n]
+# The register that drives a partition's rst_n pin (or its config_rst_n pin), with the inverters or
+# buffers between them. The pin must be the only load of its net, so that the register serves this
+# pin alone; the register's own output also carries its scan chain.
+proc partition_reset_chain {inst {pin_name rst_n}} {
+  set pin [$inst findITerm $pin_name]
   if {$pin eq "NULL"} {
-    error "[$inst getName] has no rst_n pin"
+    error "[$inst getName] has no $pin_name pin"
   }
   set net [$pin getNet]
   if {[llength [$net getITerms]] != 2} {
-    error "[$inst getName]/rst_n: [$net getName] has [expr {[llength [$net getITerms]] - 1}] loads, not one"
+    error "[$inst getName]/$pin_name: [$net getName] has [expr {[llength [$net getITerms]] - 1}] loads, not one"
   }
   set chain {}
   while {$net ne "NULL" && [llength $chain] < 4} {
@@ -161,7 +161,7 @@ proc partition_reset_chain {inst} {
       }
     }
   }
-  error "[$inst getName]/rst_n is not driven by a register of its own"
+  error "[$inst getName]/$pin_name is not driven by a register of its own"
 }
 
 # The registers that take the reset ports at D, past their port and hold buffers: rst_n's in the clk

@@ -24,8 +24,11 @@ set delay_master [$db findMaster BUFx4f$cell_suffix]
 # Partition clock pins off the tree
 # The tree builder would put the partitions on a macro tree of their own. The top's register tree
 # is built alone, and each partition clock pin gets a feed of its own from the clock port. The
-# partitions' reset registers stand next to the partitions' pins, far from the other registers of
-# the top, and take feeds of their own too, as do the registers behind the two reset ports.
+# partitions' reset registers (of rst_n and of config_rst_n) stand next to the partitions' pins, far
+# from the other registers of the top, and take feeds of their own too, as do the registers behind
+# the two reset ports. On the register tree, the clock of the configuration reset register at S2
+# ran 108 um over S1 from a buffer that the placer had moved off the partition, with 362.6 ps of
+# slew at SS against 320 (signoff_top_14); a feed runs along the channels with a buffer every 60 um.
 set clock_ports {}
 set partition_pins {}
 foreach clock [all_clocks] {
@@ -43,6 +46,7 @@ set fed_registers [reset_port_registers]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend fed_registers [lindex [partition_reset_chain $inst] end]
+    lappend fed_registers [lindex [partition_reset_chain $inst config_rst_n] end]
   }
 }
 foreach register $fed_registers {
@@ -182,36 +186,6 @@ foreach net [tree_nets] {
 }
 puts "clock tree: $leaf_drivers leaf buffers at their registers"
 
-# Long tree wires
-# Where the cut points fall over a partition, the placer moves the buffers to the nearest free rows
-# on either side: one BUFx4f then drove 108 um of wire over u_stage1 to a partition configuration
-# reset register, with 362.6 ps of slew at SS against 320 (signoff_top_14). A tree net whose
-# farthest load stands more than 50 um from its driver takes the tree's root buffer as its driver.
-set strong_drivers 0
-foreach net [tree_nets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  if {[$inst getMaster] eq [$db findMaster $clock_root_buffer] || ![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set farthest 0.0
-  foreach load [net_loads $net] {
-    lassign [$load getAvgXY] found x y
-    set farthest [expr {max($farthest, [um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]])}]
-  }
-  if {$farthest <= 50.0} {
-    continue
-  }
-  puts [format "clock tree: %s (%s) drives %.1f um, now %s" [$inst getName] [[$inst getMaster] getName] \
-    $farthest $clock_root_buffer]
-  $inst swapMaster [$db findMaster $clock_root_buffer]
-  incr strong_drivers
-}
-puts "clock tree: $strong_drivers long tree wires given the root buffer"
 detailed_placement
 
 # Feeds

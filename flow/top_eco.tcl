@@ -76,6 +76,7 @@ proc feed_pins {} {
       }
     }
     lappend pins [[lindex [partition_reset_chain $inst] end] findITerm CLK]
+    lappend pins [[lindex [partition_reset_chain $inst config_rst_n] end] findITerm CLK]
   }
   return $pins
 }
