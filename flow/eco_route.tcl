@@ -111,10 +111,7 @@ global_route -start_incremental
 # first stretch, and lost 239 ps of setup (partition_eco_03). Here only the failing net's driver
 # changes. It takes a stronger size of the same cell, judged on the routed wire, and where no size
 # meets the limit, a copy of it takes the half of the loads on the far side of their spread.
-# The hub mends to 260 ps, not 290: its routed nets come out well over what the mend read on the
-# extracted wires. In partition_route_16 place3686 took BUFx8 for net3685 at 289 ps and the net
-# read 340 ps once routed again, and two of its repeaters' nets 332 and 340 ps (signoff_hub_16).
-set slew_target [dict get {mau_stage 290.0 mau_hub 260.0} $level]
+set slew_target 290.0
 set clock_slew_target 56.0
 set check_scenes [list [sta::find_scene $slow_corner] [sta::find_scene $fast_corner]]
 set rerouted_nets {}
@@ -169,9 +166,8 @@ proc stronger_sizes {master_name} {
 
 # A copy of the driver, fed from the driver's input net, takes the loads on the far side of their
 # spread, and stands at their centre.
-# The loads on the far side of their spread from the driver, each as {iterm x y}, with the number of
-# loads, and the driver's input pin
-proc far_loads {net} {
+proc split_loads {net copy_name} {
+  global block rerouted_nets
   set driver [$net getFirstOutput]
   set inst [$driver getInst]
   lassign [$inst getLocation] driver_x driver_y
@@ -193,58 +189,29 @@ proc far_loads {net} {
   set high [lrange $sorted $half end]
   set middle [lindex $sorted $half $axis]
   set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+  set moved [expr {$driver_position < $middle ? $high : $low}]
+
   set input ""
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       set input $iterm
     }
   }
-  return [list [expr {$driver_position < $middle ? $high : $low}] [llength $loads] $input]
-}
-
-# The centre of loads given as {iterm x y}
-proc load_centre {loads} {
-  set x 0.0
-  set y 0.0
-  foreach load $loads {
-    set x [expr {$x + double([lindex $load 1]) / [llength $loads]}]
-    set y [expr {$y + double([lindex $load 2]) / [llength $loads]}]
-  }
-  return [list [expr {int($x)}] [expr {int($y)}]]
-}
-
-# How far, in um, the driver of the net's driver's input would stand from a copy at the far loads
-proc copy_feeder_distance {net} {
-  global block
-  lassign [far_loads $net] moved count input
-  if {$input eq ""} {
-    return 0.0
-  }
-  set feeder [[$input getNet] getFirstOutput]
-  if {$feeder eq "NULL"} {
-    return 0.0
-  }
-  lassign [load_centre $moved] x y
-  lassign [[$feeder getInst] getLocation] feeder_x feeder_y
-  return [expr {double(abs($x - $feeder_x) + abs($y - $feeder_y)) / [$block getDbUnitsPerMicron]}]
-}
-
-proc split_loads {net copy_name} {
-  global block rerouted_nets
-  set driver [$net getFirstOutput]
-  set inst [$driver getInst]
-  lassign [far_loads $net] moved load_count input
   set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
   set copy_net [odb::dbNet_create $block "${copy_name}_net"]
   $copy_net setSigType [$net getSigType]
   [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
   [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  lassign [load_centre $moved] x y
+  set x 0.0
+  set y 0.0
   foreach load $moved {
-    [lindex $load 0] disconnect
-    [lindex $load 0] connect $copy_net
+    lassign $load iterm load_x load_y
+    $iterm disconnect
+    $iterm connect $copy_net
+    set x [expr {$x + double($load_x) / [llength $moved]}]
+    set y [expr {$y + double($load_y) / [llength $moved]}]
   }
-  $copy setLocation $x $y
+  $copy setLocation [expr {int($x)}] [expr {int($y)}]
   $copy setPlacementStatus PLACED
   lappend rerouted_nets $net
 
@@ -252,12 +219,8 @@ proc split_loads {net copy_name} {
   # an SDFHx1 whose output load went from 5.4 to 17.2 fF, and the path through that flop missed
   # setup by 61.9 ps after routing; the stage's copy, 16 um from a NAND2x1, cost nothing. A driver
   # that stands farther than 30 um from the copy takes the strongest size of its own cell.
-  # A clock copy's feeder keeps its size: it drives other branches of the tree, and in the hub
-  # clkbuf_3_1_0_clk_regs, taken from BUFx12 to BUFx24 for a branch copy 44.9 um away, made its
-  # sibling branch clkbuf_4_2__f later by about 12.5 ps at FF, and the scan paths on that branch
-  # then missed hold by up to 10.1 ps, which no swap could mend (partition_route_17).
   set feeder [[$input getNet] getFirstOutput]
-  if {$feeder ne "NULL" && [$net getSigType] ne "CLOCK"} {
+  if {$feeder ne "NULL"} {
     set feeder_inst [$feeder getInst]
     lassign [$feeder_inst getLocation] feeder_x feeder_y
     set distance [expr {double(abs(int($x) - $feeder_x) + abs(int($y) - $feeder_y)) / [$block getDbUnitsPerMicron]}]
@@ -268,7 +231,7 @@ proc split_loads {net copy_name} {
         $distance [lindex $sizes end]]
     }
   }
-  return [list [llength $moved] $load_count]
+  return [list [llength $moved] [llength $loads]]
 }
 
 # A long wire with few loads gets a repeater half way from its driver to its loads, and a small
@@ -323,17 +286,7 @@ set left 0
 # (partition_route_14); with the nets over the limit only (49 cells) the same route reached 0 in 33
 # iterations (hub_eco_trial_01). Its congestion map reads 80 to 100% over most of the die, so every
 # cell added to it costs the router. A mended net is still sized down to the target.
-# The full detailed route moves untouched hub nets by up to 15 ps: net6118 read 316.4 ps before the
-# routed ECO and 331.1 ps after it, and its four loads were the only slew misses left
-# (partition_route_17); in partition_route_16 three untouched nets came out at 320 to 327 ps. The
-# hub therefore mends nets over 300 ps, with repeaters, which cost the router less than the copies
-# and resized drivers of partition_route_14.
-set eco_slew_select [dict get {mau_stage 290.0 mau_hub 300.0} $level]
-# In the hub a copy whose feeding driver stands farther than 30 um from it is not made, and the net
-# gets a repeater instead. Its three such copies in partition_route_16 each took a feeding wire of
-# 50 to 55 fF from an SDFHx4, and read 449 to 482 ps at their inputs (signoff_hub_16). The
-# stage's copies, fed over 39 to 81 um, met the limit (signoff_stage_14), so the stage keeps them.
-set copy_feeder_limit [dict get {mau_stage {} mau_hub 30.0} $level]
+set eco_slew_select [dict get {mau_stage 290.0 mau_hub 320.0} $level]
 puts [format "eco_route: nets over %.0f ps are mended, each to %.0f ps" $eco_slew_select $slew_target]
 set candidates {}
 foreach net [$block getNets] {
@@ -377,11 +330,7 @@ dict for {name net} $failing {
     puts [format "eco_route: %s drives %s at %.0f ps, and no size mends it" [$inst getName] $name $before_slew]
     continue
   }
-  set far_feeder 0
-  if {$copy_feeder_limit ne "" && [llength [$net getITerms]] >= 5 && [regexp {^(BUF|INV)} $original]} {
-    set far_feeder [expr {[copy_feeder_distance $net] > $copy_feeder_limit}]
-  }
-  if {[llength [$net getITerms]] < 5 || ![regexp {^(BUF|INV)} $original] || $far_feeder} {
+  if {[llength [$net getITerms]] < 5 || ![regexp {^(BUF|INV)} $original]} {
     set distance [repeat_net $net "slew_repeater_$repeaters"]
     incr repeaters
     puts [format "eco_route: %s drives %s at %.0f ps, repeated half way along its %s um" [$inst getName] $name \
