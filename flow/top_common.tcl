@@ -168,7 +168,8 @@ proc partition_reset_chain {inst {pin_name rst_n}} {
 # domain and cfg_rst_n's in the cfg_clk domain. Each is a port register for sign-off's port skew,
 # and each stands where the reset logic is, far from its clock port: on the top's register trees
 # the core one came 73.4 ps after the mean of the clk flops at SS (signoff_top_14), and the ring one
-# 86.5 ps after the cfg_clk mean once the trees' leaf drivers stood at their registers. They
+# 86.5 ps after the cfg_clk mean once the trees' leaf drivers stood at their registers
+# (top_trial_13, the tree step's estimate). They
 # therefore take feeds of their own, as the partitions' reset registers do.
 proc reset_port_registers {} {
   set registers {}

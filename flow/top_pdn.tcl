@@ -20,7 +20,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the partitions, to their M6 straps. They are kept to one pair every 10.8 um
 # here, because the channels need M3 to M7 for signals: with a pair every 5.4 um
 # the stacks from the rails to M7 left the global route with 113,108 overflows
-# on M4 to M7 where top_route_12 had none. Over the partitions a second pair
+# on M4 to M7 (top_trial_13) where top_route_12 had none. Over the partitions a second pair
 # stands between each two (below).
 define_pdn_grid -name top_grid -voltage_domains CORE
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -51,8 +51,8 @@ pdngen
 # straps, and with a pair every 10.8 um the top's drop reached 2.43% on VDD at S2 and 2.09% on VSS
 # at S3 against its 2.0% (signoff_top_14). With a pair every 5.4 um over the whole die, the drop of
 # the same floorplan and partition powers, by the grid solver with sign-off's layer resistances,
-# read 1.72% and 1.61% (2.20% with pairs twice as wide every 10.8 um), but the channels overflowed
-# (above). pdngen cannot give a partition's grid straps of its own here (PDN-0179 in the channel
+# read 1.72% and 1.61% (2.20% with pairs twice as wide every 10.8 um; top_grid_01), but the
+# channels overflowed (above). With the copies below it reads 1.73% and 1.61% (top_grid_01). pdngen cannot give a partition's grid straps of its own here (PDN-0179 in the channel
 # between S0 and the hub), so each pair of the top's M7 straps that crosses a partition gets a
 # copy 5.4 um to its right, over that partition alone, with the same vias as the original at the
 # same heights: to the partition's M6 straps and to the M8 mesh.
