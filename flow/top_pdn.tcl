@@ -52,10 +52,11 @@ pdngen
 # at S3 against its 2.0% (signoff_top_14). With a pair every 5.4 um over the whole die, the drop of
 # the same floorplan and partition powers, by the grid solver with sign-off's layer resistances,
 # read 1.72% and 1.61% (2.20% with pairs twice as wide every 10.8 um; top_grid_01), but the
-# channels overflowed (above). With the copies below it reads 1.73% and 1.61% (top_grid_01). pdngen cannot give a partition's grid straps of its own here (PDN-0179 in the channel
-# between S0 and the hub), so each pair of the top's M7 straps that crosses a partition gets a
-# copy 5.4 um to its right, over that partition alone, with the same vias as the original at the
-# same heights: to the partition's M6 straps and to the M8 mesh.
+# channels overflowed (above). pdngen cannot give a partition's grid straps of its own here
+# (PDN-0179 in the channel between S0 and the hub), so each pair of the top's M7 straps that
+# crosses a partition gets a copy 5.4 um to its right, over that partition alone, with the same
+# vias as the original at the same heights: to the partition's M6 straps and to the M8 mesh. With
+# these copies the same solver reads 1.73% and 1.61% (top_grid_01).
 proc via_layers {box} {
   set via [$box getTechVia]
   if {$via eq "NULL"} {
