@@ -379,43 +379,24 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 # the top's mean in own_checks_11). The heads of the top's chains then missed hold by 25.5 ps at FF
 # there, while the top's run, which counts from the top's mean, met it. Hold into them is therefore
 # repaired against a minimum input delay 60 ps early, and the SDC's own is read again after.
-# The other scan inputs count there from the mean of the 151 registers behind the core chains, in
-# every partition, and a partition whose clock comes later than the others reads less hold: S3's
-# clock came about 25 ps after that mean at FF, and scan_in[84] missed hold into it by 5.9 ps in
-# flat timing (own_checks_12, top_route_13), so hold into the partitions' chains is repaired 30 ps
-# early. The core reset input counts there from its one register, u_reset.core_first_reg, which
-# stands 6.9 ps before the top's mean at SS, and missed hold by 2.2 ps at SS: its hold is repaired
-# from that register's own clock.
 set own_scan_ports {}
-set partition_scan_ports {}
 foreach port [get_ports scan_in*] {
-  set own 0
   foreach pin [get_fanout -from $port -endpoints_only -flat] {
     if {[get_property [get_cells -of_objects $pin] ref_name] ni {mau_stage mau_hub}} {
-      set own 1
+      lappend own_scan_ports $port
       break
     }
   }
-  if {$own} {
-    lappend own_scan_ports $port
-  } else {
-    lappend partition_scan_ports $port
-  }
 }
-if {![llength $own_scan_ports] || ![llength $partition_scan_ports]} {
-  error "clock tree: [llength $own_scan_ports] scan inputs reach the top's own registers and [llength $partition_scan_ports] the partitions'"
+if {![llength $own_scan_ports]} {
+  error "clock tree: no scan input reaches the top's own registers"
 }
 set ring_scan_names [lmap port $::ring_scan_in {get_full_name $port}]
-foreach {ports early} [list $own_scan_ports 60 $partition_scan_ports 30] {
-  foreach port $ports {
-    set clock [expr {[get_full_name $port] in $ring_scan_names ? "cfg_clk" : "clk"}]
-    set_input_delay {*}[port_clock $clock $port] -min -$early $port
-  }
-  puts "clock tree: hold from [llength $ports] scan inputs repaired $early ps early"
+foreach port $own_scan_ports {
+  set clock [expr {[get_full_name $port] in $ring_scan_names ? "cfg_clk" : "clk"}]
+  set_input_delay {*}[port_clock $clock $port] -min -60 $port
+  puts "clock tree: hold into the top's chains repaired from [get_full_name $port] ($clock) 60 ps early"
 }
-set core_register [lindex [reset_port_registers] 0]
-set_input_delay -clock clk -reference_pin [get_pins "[$core_register getName]/CLK"] -min 0 [get_ports rst_n]
-puts "clock tree: hold from rst_n repaired from the clock of [$core_register getName]"
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 50
 read_sdc constraints/mau_top.func.sdc
