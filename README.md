@@ -204,8 +204,11 @@ What is open:
   flops (the register comes 6.9 ps before it); and by 5.9 ps at FF from
   `scan_in[84]` into `u_stage3/e0_data[6]_reg/SI`: the core scan inputs count
   from the mean of their 151 registers in every partition, and S3's clock
-  comes 37.2 ps after the top's mean at FF after the top's ECO. The top's
-  flow repairs hold 60 ps early only for the inputs of its own chains; the plain channels, below.
+  comes 37.2 ps after the top's mean at FF once routed (the tree step
+  estimated 23.2 ps). Repairing these inputs' hold early in the tree step
+  (commit 22042cd, reverted) left its database unchanged, since they met the
+  margin there; the top's flow repairs hold 60 ps early only for the inputs
+  of its own chains; the plain channels, below.
 - Channels and die area: the corner channel between S0 and S1 is 16.0 um and
   the right corridor 19.0 um, above the 12 um limit for plain channels, so
   the box is 555.1 x 277.6 um (154,079 um2) against the outline goal of
