@@ -30,8 +30,9 @@ on the RTL before the repair.
 The figures below come from one build (RTL of commit 4f09e9a): the stage
 of partition_route_13 (its run with the flow of f9a03e9, partition_route_15,
 gave a database with the same content), the hub of partition_route_16 (flow
-of f9a03e9) and the top of top_route_13 (flow of d6d4ea0), with the sign-off runs signoff_stage_14, signoff_hub_16 and
-signoff_top_15 and the own checks own_checks_12 (`runs/`). Between f9a03e9
+of f9a03e9) and the top of top_route_13 (flow of d6d4ea0), with the sign-off
+runs signoff_stage_14, signoff_hub_16 and signoff_top_15 and the own checks
+own_checks_12 (`runs/`). Between f9a03e9
 and d6d4ea0 only the top's flow changed, so the flow of the latest commit
 rebuilds every level of this build (later routed ECOs of the hub,
 partition_route_17 and partition_route_18, were tried and their settings
