@@ -192,8 +192,12 @@ What is open:
   (net6118 went from 316 to 331 ps in partition_route_17): the operating
   system stopped it for lack of memory in the 15th iteration of its detailed
   route (308 violations, against 68 at that iteration in partition_route_16),
-  while a top build and a stage build ran beside it; a second run of it has
-  no recorded result. The README's build keeps partition_route_16.
+  while a top build and a stage build ran beside it. A second run alone
+  repeated the same counts (70 new or resized cells, against 49 in
+  partition_route_16 and 79 in partition_route_14) and still had 207
+  violations at the 16th iteration, about 95 minutes into its detailed
+  route, where it was stopped for lack of time. The README's build keeps
+  partition_route_16.
 - Top (signoff_top_15): its `levels` check fails with the hub's run, and
   the outline goal and the channel fault are open (below). Its own checks
   pass; hold at SS is thin, +2.1 ps from `rst_n` into
