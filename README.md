@@ -195,7 +195,7 @@ What is open:
   while a top build and a stage build ran beside it. A second run alone
   repeated the same counts (70 new or resized cells, against 49 in
   partition_route_16 and 79 in partition_route_14) and still had 207
-  violations at the 16th iteration, about 95 minutes into its detailed
+  violations at the 16th iteration, about 100 minutes into its detailed
   route, where it was stopped for lack of time. The README's build keeps
   partition_route_16.
 - Top (signoff_top_15): its `levels` check fails with the hub's run, and
