@@ -15,11 +15,12 @@ set swap_file $out_dir/reports/eco_swap_final.txt
 # gates). The swap ECO's setup repair therefore runs once more on the routed ECO's extracted
 # wires. A swap keeps the cell's outline and pins, so no wire changes. As in the swap ECO, the
 # choice is made in one session and applied to a fresh copy of the database in another, because
-# extraction drops the router's patch wires from the session's database.
+# extraction drops the router's patch wires from the session's database. The hub's swaps start from
+# its slew mend (SWAP_SOURCE).
 
 if {$role eq "repair"} {
   read_libraries [list $slow_corner $fast_corner]
-  read_db $out_dir/9_eco_route.odb
+  read_db $out_dir/$::env(SWAP_SOURCE).odb
   set ::clock_tree_built 1
   set block [ord::get_db_block]
   # Net names as in the final step, so that the extracted file annotates every net
@@ -318,7 +319,7 @@ if {$role eq "repair"} {
   puts "eco_swap: $count cells swapped"
   write_slack_summary $out_dir/reports/eco_swap_slack_after.txt eco_swap_after
 } elseif {$role eq "apply"} {
-  read_db $out_dir/9_eco_route.odb
+  read_db $out_dir/$::env(SWAP_SOURCE).odb
   set block [ord::get_db_block]
   set channel [open $swap_file]
   set count 0

@@ -67,14 +67,20 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
+# The hub's routed ECO leaves nets over the slew limit after its full route (signoff_hub_16), so the
+# hub takes the slew mend before its last swaps. The stage's route met the limit and goes straight on.
+ECO_MEND_LEVELS := mau_hub
+swap_source = $(if $(filter $(1),$(ECO_MEND_LEVELS)),9_eco_mend,9_eco_route)
+
 # Clock tree, global route, detailed route, final files, GDS and abstract, and the ECO round
 define flow_route
-.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) eco-route-$(1) final-$(1) gds-$(1) abstract-$(1) placed-views-$(1)
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) eco-route-$(1) eco-mend-$(1) final-$(1) gds-$(1) abstract-$(1) placed-views-$(1)
 cts-$(1): build/$(1)/5_cts.odb
 groute-$(1): build/$(1)/6_groute.odb
 route-$(1): build/$(1)/7_route.odb
 eco-$(1): build/$(1)/8_eco.odb
 eco-route-$(1): build/$(1)/9_eco_route.odb
+eco-mend-$(1): build/$(1)/9_eco_mend.odb
 final-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
 abstract-$(1): build/$(1)/abstract/$(1).lef
@@ -117,13 +123,22 @@ build/$(1)/9_eco_route.odb: build/$(1)/9_eco_route.inputs
 	$$(call flow_openroad,$(1),flow/eco_route.tcl,9_eco_extract,ROLE=extract)
 	$$(call flow_openroad,$(1),flow/eco_route.tcl,9_eco_route,ROLE=repair)
 
-# Last swaps for setup on the routed ECO's extracted wires, applied to the routed database
-build/$(1)/10_eco_swap.inputs: flow-force build/$(1)/9_eco_route.odb $(FLOW_COMMON) flow/eco_swap.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
+# Slew mend: the routed ECO's wires extracted, and the nets near the slew limit mended and routed
+# again alone (levels in ECO_MEND_LEVELS)
+build/$(1)/9_eco_mend.inputs: flow-force build/$(1)/9_eco_route.odb $(FLOW_COMMON) flow/eco_mend.tcl flow/eco_common.tcl flow/$(1).tcl constraints/$(1).func.sdc
+	$$(flow_stamp)
+
+build/$(1)/9_eco_mend.odb: build/$(1)/9_eco_mend.inputs
+	$$(call flow_openroad,$(1),flow/eco_mend.tcl,9_eco_mend_extract,ROLE=extract)
+	$$(call flow_openroad,$(1),flow/eco_mend.tcl,9_eco_mend,ROLE=repair)
+
+# Last swaps for setup on the extracted wires, applied to the routed database
+build/$(1)/10_eco_swap.inputs: flow-force build/$(1)/$(call swap_source,$(1)).odb $(FLOW_COMMON) flow/eco_swap.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	$$(flow_stamp)
 
 build/$(1)/10_eco_swap.odb: build/$(1)/10_eco_swap.inputs
-	$$(call flow_openroad,$(1),flow/eco_swap.tcl,10_eco_swap_repair,ROLE=repair)
-	$$(call flow_openroad,$(1),flow/eco_swap.tcl,10_eco_swap_apply,ROLE=apply)
+	$$(call flow_openroad,$(1),flow/eco_swap.tcl,10_eco_swap_repair,ROLE=repair SWAP_SOURCE=$(call swap_source,$(1)))
+	$$(call flow_openroad,$(1),flow/eco_swap.tcl,10_eco_swap_apply,ROLE=apply SWAP_SOURCE=$(call swap_source,$(1)))
 
 build/$(1)/final.inputs: flow-force build/$(1)/10_eco_swap.odb $(FLOW_COMMON) flow/final.tcl flow/partition_reports.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	$$(flow_stamp)

@@ -379,24 +379,25 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 # the top's mean in own_checks_11). The heads of the top's chains then missed hold by 25.5 ps at FF
 # there, while the top's run, which counts from the top's mean, met it. Hold into them is therefore
 # repaired against a minimum input delay 60 ps early, and the SDC's own is read again after.
-set own_scan_ports {}
-foreach port [get_ports scan_in*] {
-  foreach pin [get_fanout -from $port -endpoints_only -flat] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ni {mau_stage mau_hub}} {
-      lappend own_scan_ports $port
-      break
-    }
-  }
-}
-if {![llength $own_scan_ports]} {
-  error "clock tree: no scan input reaches the top's own registers"
-}
+# The partitions' scan inputs count there from the mean of the 151 registers behind the core chains,
+# in every partition, and a partition whose clock comes later than the others reads less hold.
+# scan_in[84] missed hold into S3 by 5.9 ps at FF in flat timing (own_checks_12, top_route_13):
+# S3's clock, estimated here 23.2 ps after the top's mean at FF, came 37.2 ps after it once routed
+# and swapped. Repaired 30 ps early, these inputs already met the margin on this step's estimates
+# and nothing changed, so every scan input is repaired 60 ps early. The core reset input counts
+# there from its one register, u_reset.core_first_reg, whose clock the ECO's swaps moved 12.9 ps
+# later at SS, and it missed hold by 2.2 ps at SS. Its hold is repaired from that register's own
+# clock, 30 ps early.
 set ring_scan_names [lmap port $::ring_scan_in {get_full_name $port}]
-foreach port $own_scan_ports {
+set scan_ports [get_ports scan_in*]
+foreach port $scan_ports {
   set clock [expr {[get_full_name $port] in $ring_scan_names ? "cfg_clk" : "clk"}]
   set_input_delay {*}[port_clock $clock $port] -min -60 $port
-  puts "clock tree: hold into the top's chains repaired from [get_full_name $port] ($clock) 60 ps early"
 }
+puts "clock tree: hold from [llength $scan_ports] scan inputs repaired 60 ps early"
+set core_register [lindex [reset_port_registers] 0]
+set_input_delay -clock clk -reference_pin [get_pins "[$core_register getName]/CLK"] -min -30 [get_ports rst_n]
+puts "clock tree: hold from rst_n repaired from the clock of [$core_register getName], 30 ps early"
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 6 -max_utilization 70 -max_buffer_percent 50
 read_sdc constraints/mau_top.func.sdc
