@@ -735,6 +735,7 @@ ee02a08, 3c7e53a, 4f09e9a   stage, hub, top  one power-on decision in the
 
 The RTL of every level is frozen at commit 4f09e9a. Any further change needs
 a reason from a report, a review finding or a failing test. The flow's ECO
-stages (threshold-voltage swaps on the routed partitions and the top's
-routed repair) run in every build, so no ECO script or patch of an earlier
-layout is left over.
+stages (on the routed partitions, threshold-voltage swaps, a routed repair
+for slew, clock branches and hold, and in the hub a slew mend that routes
+only its changed nets; on the routed top, threshold-voltage swaps) run in
+every build, so no ECO script or patch of an earlier layout is left over.

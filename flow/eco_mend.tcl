@@ -1,5 +1,5 @@
 # Slew mend after the routed ECO: stronger drivers and repeaters for the nets that its route left
-# near the slew limit, routed again with every other wire kept
+# near the slew limit, and a new detailed route
 set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
 set role $::env(ROLE)
@@ -13,8 +13,9 @@ set spef_file $out_dir/reports/eco_mend_before.spef
 # The routed ECO judges its new cells' nets on estimates and then routes the whole level again, so
 # a net that it made or mended can come out of that route far over its estimate. In the hub of
 # partition_route_16 the copies of three buffers took their input from scan flops 67 to 72 um
-# away, and those wires read 449 to 482 ps at SS once routed. This step reads the routed wires,
-# mends only the nets near the limit and routes those nets alone, so that no other wire moves.
+# away, and those wires read 449 to 482 ps at SS once routed. This step reads the routed wires and
+# mends the nets near the limit. The drivers are sized on the routed wire and the new nets are
+# short, so a second full route moves them far less than the first.
 
 if {$role eq "extract"} {
   read_db $out_dir/9_eco_route.odb
@@ -53,11 +54,12 @@ remove_fillers
 global_route -start_incremental
 
 # Nets to mend
-# Only the nets whose worst load reads over 300 ps are taken, which leaves 20 ps under the limit
-# for the difference between this extraction and sign-off's (0.01 ps on the hub of
-# partition_route_16). A stronger size of the driver is judged on the routed wire, which a resize
-# keeps. A net that no size mends gets a repeater half way from the driver to its far loads, and
-# the loads within 20 um of the driver stay on the driver.
+# Only the nets whose worst load reads over 300 ps are taken. The 20 ps under the limit cover the
+# drift of the full route below, which moved net6118 from 316 to 331 ps in partition_route_17 (this
+# extraction and sign-off's read within 0.01 ps of each other on the hub of partition_route_16). A
+# stronger size of the driver is judged on the routed wire, which a resize keeps. A net that no
+# size mends gets a repeater half way from the driver to its far loads, and the loads within 20 um
+# of the driver stay on the driver.
 set mend_select 300.0
 set sized_target 270.0
 set near_distance 20.0
@@ -150,7 +152,25 @@ puts "eco_mend: [llength $changed] new or resized cells, [dict size $dirty] nets
 global_route -end_incremental
 puts "eco_mend: [restore_guides $routed_guides $dirty] untouched nets given back their guides"
 
-# Detailed route of the changed nets, round the kept wires
+# Every wire goes
+# Routed round the kept wires, the hub's mend (28 new or resized cells) still had 383 violations at
+# the 13th iteration of its detailed route after 60 minutes, and its late iterations ran on one
+# thread, while the full route of the routed ECO (49 cells) had 68 at that iteration. So, as in the
+# routed ECO, every signal and clock wire is taken up and the level is routed again along its
+# guides.
+set taken_up 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr taken_up
+  }
+}
+puts "eco_mend: $taken_up wires taken up for a full detailed route"
+
 set_routing_layers -signal $signal_layers(partition) -clock $clock_layers(partition)
 detailed_route -output_drc $out_dir/reports/eco_mend_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
