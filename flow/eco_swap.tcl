@@ -15,8 +15,8 @@ set swap_file $out_dir/reports/eco_swap_final.txt
 # gates). The swap ECO's setup repair therefore runs once more on the routed ECO's extracted
 # wires. A swap keeps the cell's outline and pins, so no wire changes. As in the swap ECO, the
 # choice is made in one session and applied to a fresh copy of the database in another, because
-# extraction drops the router's patch wires from the session's database. The hub's swaps start from
-# its slew mend (SWAP_SOURCE).
+# extraction drops the router's patch wires from the session's database. A level in ECO_MEND_LEVELS
+# starts from its slew mend (SWAP_SOURCE).
 
 if {$role eq "repair"} {
   read_libraries [list $slow_corner $fast_corner]

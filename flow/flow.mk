@@ -67,9 +67,12 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# The hub's routed ECO leaves nets over the slew limit after its full route (signoff_hub_16), so the
-# hub takes the slew mend before its last swaps. The stage's route met the limit and goes straight on.
-ECO_MEND_LEVELS := mau_hub
+# Levels whose last swaps start from the slew mend. The hub's routed ECO leaves 9 pins over the slew
+# limit (signoff_hub_16), but the hub's mend has not routed clean: round the kept wires it stood at
+# 383 violations after 13 iterations (partition_route_19), and routed in full it kept 1 violation
+# from its 39th iteration on (partition_route_20). So no level takes it, and the build keeps the
+# routed ECO's database. 'make eco-mend-mau_hub' runs the mend alone.
+ECO_MEND_LEVELS :=
 swap_source = $(if $(filter $(1),$(ECO_MEND_LEVELS)),9_eco_mend,9_eco_route)
 
 # Clock tree, global route, detailed route, final files, GDS and abstract, and the ECO round
@@ -123,8 +126,8 @@ build/$(1)/9_eco_route.odb: build/$(1)/9_eco_route.inputs
 	$$(call flow_openroad,$(1),flow/eco_route.tcl,9_eco_extract,ROLE=extract)
 	$$(call flow_openroad,$(1),flow/eco_route.tcl,9_eco_route,ROLE=repair)
 
-# Slew mend: the routed ECO's wires extracted, and the nets near the slew limit mended and routed
-# again alone (levels in ECO_MEND_LEVELS)
+# Slew mend: the routed ECO's wires extracted, the nets near the slew limit mended, and the level
+# routed again
 build/$(1)/9_eco_mend.inputs: flow-force build/$(1)/9_eco_route.odb $(FLOW_COMMON) flow/eco_mend.tcl flow/eco_common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	$$(flow_stamp)
 
