@@ -14,14 +14,14 @@ signoff_stage_11, signoff_hub_13 and signoff_top_12, flat timing and own
 checks in flat_timing_09 and own_checks_09). Each figure below names its
 run. A few were read on earlier builds of the same floorplan and say so. The
 RTL was repaired after that build (plan, "RTL freeze"). The repaired design
-has been built twice (top_route_12 and top_route_13, a box of 555.12 x
+has been built three times (top_route_12 to top_route_14, a box of 555.12 x
 277.56 um, 154,079 um2) and is not signed off (signoff_hub_16 fails, and
-signoff_top_15 is open on the hub's run, the outline goal and the channel
+signoff_top_16 is open on the hub's run, the outline goal and the channel
 fault; the project overview, "Open items"), so the layout figures below are
 those of the RTL before the repair, whose stages are 2.6 um narrower and
 have no ``config_rst_n`` pin, except where a figure names a run of the
 repaired design. The pin order tables ("Pin orders") are generated from the
-build of top_route_13 (the same as top_route_12's). The reset rules below
+build of top_route_14 (the same as top_route_12's and top_route_13's). The reset rules below
 are those of the repaired RTL.
 
 Outline
@@ -207,8 +207,8 @@ hub            0.46 + 1.20 = 1.66%     0.51 + 1.25 = 1.76%
 "Top" is the top grid's drop at the partition's pins. The worst is 2.67% of
 VDD at S2 and S3 and 2.14% of VSS at S1. The stage's own worst node is the clock
 buffer of an SRAM. On the repaired design's wider box, whose grid has the second
-M7 pair over the partitions, own_checks_12 summed 2.70% of VDD at S3 and 2.21%
-of VSS at S1 (the top's grid 1.74% and 1.69%, signoff_top_15); with one pair
+M7 pair over the partitions, own_checks_13 summed 2.70% of VDD at S3 and 2.20%
+of VSS at S1 (the top's grid 1.74% and 1.67%, signoff_top_16); with one pair
 every 10.8 um over the partitions too, the top's grid read 2.43% of VDD
 (signoff_top_14).
 

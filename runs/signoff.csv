@@ -40,16 +40,16 @@ mau_top,bench_stale_return_cycles,4
 mau_top,bench_throughput_mpps,1000
 mau_top,bench_workload_from_ns,9840.5
 mau_top,bench_workload_to_ns,12511.5
-mau_top,cell_area_um2,1057.9
+mau_top,cell_area_um2,1062.08
 mau_top,core_area_um2,152285
 mau_top,die_area_um2,154079
 mau_top,excepted_endpoints,412
 mau_top,exceptions,10
-mau_top,hold_slack_ns,0.002071
+mau_top,hold_slack_ns,0.017958
 mau_top,max_delays_ns,1
 mau_top,period_ns,1
-mau_top,power_mw,188.079
-mau_top,setup_slack_ns,0.011696
+mau_top,power_mw,188.085
+mau_top,setup_slack_ns,0.010027
 mau_top,synth_cells,1788
 mau_top,timed_endpoints,12564
-mau_top,wire_length_um,344812
+mau_top,wire_length_um,344845

@@ -9,13 +9,13 @@ and a packet that read an entry too early is marked stale, queued in the ring
 hub and replayed. The design has three levels: `mau_stage` (placed four
 times), `mau_hub` and `mau_top`.
 
-![The segment after detailed routing, run top_route_13, on the repaired RTL: the notch at lower left, the top's own logic above it, S0 to S2 along the top, the hub and S3 below](runs/img/mau_top_route.png)
+![The segment after detailed routing, run top_route_14, on the repaired RTL: the notch at lower left, the top's own logic above it, S0 to S2 along the top, the hub and S3 below](runs/img/mau_top_route.png)
 
 **Status: the RTL was repaired after release 1.2, and the segment of the
 repaired RTL is not signed off. `mau_stage` is signed off (SIGNOFF PASS,
 signoff_stage_14). `mau_hub` meets setup, hold and every clock limit but
 leaves 9 pins over the slew limit (SIGNOFF FAIL, signoff_hub_16). The top
-passes every check of its own (SIGNOFF OPEN, signoff_top_15); open are its
+passes every check of its own (SIGNOFF OPEN, signoff_top_16); open are its
 `levels` check, which fails with the hub's run, the outline goal and the
 channel fault. Every miss stands in `signoff/pending`.**
 Commits ee02a08, 3c7e53a and 4f09e9a repaired three faults: every
@@ -28,15 +28,15 @@ answered only by its own bubble. The bench has a test for each, which fails
 on the RTL before the repair.
 
 The figures below come from one build (RTL of commit 4f09e9a): the stage
-of partition_route_13 (its run with the flow of f9a03e9, partition_route_15,
-gave a database with the same content), the hub of partition_route_16 (flow
-of f9a03e9) and the top of top_route_13 (flow of d6d4ea0), with the sign-off
-runs signoff_stage_14, signoff_hub_16 and signoff_top_15 and the own checks
-own_checks_12 (`runs/`). Between f9a03e9
-and d6d4ea0 only the top's flow changed, so the flow of the latest commit
-rebuilds every level of this build (later routed ECOs of the hub,
-partition_route_17 and partition_route_18, were tried and their settings
-reverted; see "Open items"). On that build:
+of partition_route_13 and the hub of partition_route_16 (both with the flow
+of f9a03e9) and the top of top_route_14 (flow of 3916385), with the sign-off
+runs signoff_stage_14, signoff_hub_16 and signoff_top_16 and the own checks
+own_checks_13 (`runs/`). The flow of commit 4dbbda8 rebuilds every level of
+this build: its partition steps gave the stage's and the hub's swap ECO
+databases again byte for byte, the content stamps then keep the rest, and
+the top's flow is the same at 3916385 and 4dbbda8.
+Later routed ECOs and a slew mend of the hub were tried and are not in the
+build (see "Open items"). On that build:
 
 - The hub's routed ECO mended only the nets over the 320 ps limit (49 new
   or resized cells) and routed to 0 violations; the swap ECO then mended
@@ -45,23 +45,23 @@ reverted; see "Open items"). On that build:
   +0.3 ps of hold at FF and 30.8 ps of port skew, but 9 pins over the slew limit
   (worst 482 ps): six on nets that the ECO made or mended, three on nets
   that it did not touch.
-- The top, rebuilt for the five misses of signoff_top_14, passes every check
-  of its own: setup +11.7 ps at SS (into the hub's `in_data[310]`), hold
-  +2.1 ps at SS and +14.0 ps at FF, port register skew 20.7 ps, clock slew
-  25.2 ps at TT, no pin over the slew limit, and 1.74% VDD and 1.69% VSS of
-  IR drop against its 2.0%. What changed: the registers behind the two reset
-  ports and the registers that drive the partitions' `config_rst_n` pins take
-  clock feeds of their own along the channels, which took the top's far
-  branches off its register tree (its `clk` flops spread 43.7 ps at SS
-  instead of 185.5 ps); the `clk` feeds aim 15 ps early instead of 45 ps; a
-  leaf whose driver stood off its registers gets a buffer at their centre;
-  hold into the top's own scan chains is repaired 60 ps early for the flat
-  timing's reference; and the top's M7 straps are doubled over the
-  partitions alone (`runs/top_grid_01.txt`, `runs/top_trial_13.txt`).
-- Own checks: the IR drop summed over the levels is 2.70% VDD and 2.21% VSS
-  (3% allowed); the flat timing misses hold by 2.2 ps at SS (`rst_n` into
-  the register behind it) and by 5.9 ps at FF (a scan input into S3), where
-  the top's run meets it (-25.5 ps in own_checks_11); the plain channels are
+- The top passes every check of its own: setup +10.0 ps at SS (into the
+  hub's `in_data[310]`), hold +48.8 ps at SS and +18.0 ps at FF, port
+  register skew 20.8 ps, clock slew 25.5 ps at TT, no pin over the slew
+  limit, and 1.74% VDD and 1.67% VSS of IR drop against its 2.0%. The
+  registers behind the two reset ports and the registers that drive the
+  partitions' `config_rst_n` pins take clock feeds of their own along the
+  channels, the `clk` feeds aim 15 ps early, a leaf whose driver stood off
+  its registers gets a buffer at their centre, and the top's M7 straps are
+  doubled over the partitions alone (`runs/top_grid_01.txt`,
+  `runs/top_trial_13.txt`). Since top_route_14 the tree step repairs hold
+  from every scan input 60 ps early and from `rst_n` 30 ps early against its
+  register's own clock, for the flat timing's references.
+- Own checks: the IR drop summed over the levels is 2.70% VDD and 2.20% VSS
+  (3% allowed); the flat timing meets hold at SS (+7.7 ps) and at every
+  crossing between levels (+14.3 ps or more at FF), but misses it by 0.9 ps
+  at FF from `scan_in[154]` into the top's `station_data[509]_reg/SI`
+  (-2.2 ps at SS and -5.9 ps at FF in own_checks_12); the plain channels are
   over 12 um as before; the rest pass.
 
 The figures of release 1.2 (commit cf007ed, the RTL before the repair) are
@@ -72,34 +72,34 @@ in the section "Release 1.2" and in `runs/release_signoff_03.rst`,
 
 The repaired RTL, on the build named above. Runs are in `runs/runs.csv`,
 each sign-off run's log in `runs/signoff_*.txt`, the own checks in
-`runs/own_checks_12.txt`.
+`runs/own_checks_13.txt`.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage +4.4 ps, hub +2.8 ps, top +11.7 ps (in_phv_data[310] into u_hub/in_data[310]); flat +3.4 ps, the same crossing into u_hub/input_data[310]_reg | signoff_stage_14, signoff_hub_16, signoff_top_15, own `flat_timing.sh` (own_checks_12) | met |
-| hold, SS and FF, 10 ps uncertainty | no violation | stage +4.6 ps, hub +0.3 ps, top +14.0 ps (each at FF); top +2.1 ps at SS (rst_n into u_reset.core_first_reg); flat -2.2 ps at SS (rst_n into u_reset.core_first_reg) and -5.9 ps at FF (scan_in[84] into u_stage3/e0_data[6]_reg/SI) | signoff_stage_14, signoff_hub_16, signoff_top_15, own_checks_12 | missed in the flat check |
-| slew | Liberty's 320 ps | stage: no pin over; hub: 9 pins, worst slew_split_1/A 482 ps; top: no pin over (worst 278 ps) | signoff_stage_14, signoff_hub_16, signoff_top_15 | missed in the hub |
-| clock slew at TT | 60 ps | stage 34.6 ps, hub 39.8 ps, top 25.2 ps | signoff_stage_14, signoff_hub_16, signoff_top_15 | met |
-| port register skew | 50 ps (sign-off limit) | stage 47.6 ps, hub 30.8 ps, top 20.7 ps (`clk`; `cfg_clk` 73.9 ps against its 250 ps) | signoff_stage_14, signoff_hub_16, signoff_top_15 | met |
-| routing, DRC, LVS trace | clean | router: 0 violations on every level; sign-off DRC and LVS clean on every level (the kit has no LVS deck, so LVS is a trace of the metal to the cells' pins) | partition_route_13, partition_route_16, top_route_13, signoff_stage_14, signoff_hub_16, signoff_top_15 | met |
-| cells | about 126,000 | 173,002 after synthesis (4 x 33,321 + 37,930 + 1,788); 213,885 placed cells over the assembly with taps and buffers | signoff runs, own `slvt_share.sh` (own_checks_12) | above plan with `SALU_COUNT` 2, the lowest accepted value |
+| setup, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, no violation | stage +4.4 ps, hub +2.8 ps, top +10.0 ps (in_phv_data[310] into u_hub/in_data[310]); flat +3.7 ps, the same crossing into u_hub/input_data[310]_reg | signoff_stage_14, signoff_hub_16, signoff_top_16, own `flat_timing.sh` (own_checks_13) | met |
+| hold, SS and FF, 10 ps uncertainty | no violation | stage +4.6 ps, hub +0.3 ps, top +18.0 ps (each at FF); top +48.8 ps at SS; flat +7.7 ps at SS, -0.9 ps at FF (scan_in[154] into the top's station_data[509]_reg/SI) | signoff_stage_14, signoff_hub_16, signoff_top_16, own_checks_13 | missed in the flat check |
+| slew | Liberty's 320 ps | stage: no pin over; hub: 9 pins, worst slew_split_1/A 482 ps; top: no pin over (worst 281 ps) | signoff_stage_14, signoff_hub_16, signoff_top_16 | missed in the hub |
+| clock slew at TT | 60 ps | stage 34.6 ps, hub 39.8 ps, top 25.5 ps | signoff_stage_14, signoff_hub_16, signoff_top_16 | met |
+| port register skew | 50 ps (sign-off limit) | stage 47.6 ps, hub 30.8 ps, top 20.8 ps (`clk`; `cfg_clk` 72.4 ps against its 250 ps) | signoff_stage_14, signoff_hub_16, signoff_top_16 | met |
+| routing, DRC, LVS trace | clean | router: 0 violations on every level; sign-off DRC and LVS clean on every level (the kit has no LVS deck, so LVS is a trace of the metal to the cells' pins) | partition_route_13, partition_route_16, top_route_14, signoff_stage_14, signoff_hub_16, signoff_top_16 | met |
+| cells | about 126,000 | 173,002 after synthesis (4 x 33,321 + 37,930 + 1,788); 213,967 placed cells over the assembly with taps and buffers | signoff runs, own `slvt_share.sh` (own_checks_13) | above plan with `SALU_COUNT` 2, the lowest accepted value |
 | SRAM macros | 22 | 14 (4 x 3 + 2), from `SALU_COUNT` 2 | synth_salu_01 | follows the cell count |
-| die area (outline goal) | at most 143,000 um2 | 154,079 um2 (555.1 x 277.6 um box) | signoff_top_15 | missed with the channels |
+| die area (outline goal) | at most 143,000 um2 | 154,079 um2 (555.1 x 277.6 um box) | signoff_top_16 | missed with the channels |
 | throughput | 1000 Mpps | 1000 Mpps | bench `workload` | met |
 | ring write, last stage's ALU to first stage's bank | at most 8 cycles | 5 | bench `ring_write` | met |
 | stale PHV return, queue empty | at most 11 cycles | 4 | bench `stale_return` | met |
-| starting utilization per partition | 52% | 51.9% (stage), 51.9% (hub) | own floorplan check (own_checks_12) | met |
-| SLVT share | at most 28% of cells | 5.11% over the assembly | own `slvt_share.sh` (own_checks_12) | met |
-| plain channels | at most 12 um | corner channel between S0 and S1 16.0 um, right corridor beside S2 and S3 19.0 um | own `channels.sh` (own_checks_12), top_channels_01, top_channels_02, top_channels_03 | missed after three attempts |
-| static IR drop per rail | at most 3% (1.0% each partition, 2.0% top) | stage 0.96%, hub 0.69%, top 1.74% VDD and 1.69% VSS; summed over the levels 2.70% VDD (at u_stage3), 2.21% VSS (at u_stage1) | signoff_stage_14, signoff_hub_16, signoff_top_15, own `ir_sum.sh` (own_checks_12) | met |
-| clock balance across levels | each boundary's offset within its hold budget less 5 ps (plan, "Clocking") | 52 of 52 boundaries pass | own `clock_tree.sh` (own_checks_12) | met |
-| scan chains | at most 300 flops, one domain | all 157 chains of the routed assembly (42,510 flops) shifted through in simulation; longest 281 | own `scan_shift.sh` (own_checks_12), `make views` chain table | met |
-| four-state reset | no control output unknown after reset | every sampled control output known | own `four_state.sh` (own_checks_12) | met |
-| bench | all runs pass | 12 runs, 16 of 16 items on the RTL and 24 of 24 gate-level items on every level | signoff `bench`, `gatesim` (signoff_stage_14, signoff_hub_16, signoff_top_15) | met |
+| starting utilization per partition | 52% | 51.9% (stage), 51.9% (hub) | own floorplan check (own_checks_13) | met |
+| SLVT share | at most 28% of cells | 5.10% over the assembly | own `slvt_share.sh` (own_checks_13) | met |
+| plain channels | at most 12 um | corner channel between S0 and S1 16.0 um, right corridor beside S2 and S3 19.0 um | own `channels.sh` (own_checks_13), top_channels_01, top_channels_02, top_channels_03 | missed after three attempts |
+| static IR drop per rail | at most 3% (1.0% each partition, 2.0% top) | stage 0.96%, hub 0.69%, top 1.74% VDD and 1.67% VSS; summed over the levels 2.70% VDD (at u_stage3), 2.20% VSS (at u_stage1) | signoff_stage_14, signoff_hub_16, signoff_top_16, own `ir_sum.sh` (own_checks_13) | met |
+| clock balance across levels | each boundary's offset within its hold budget less 5 ps (plan, "Clocking") | 52 of 52 boundaries pass | own `clock_tree.sh` (own_checks_13) | met |
+| scan chains | at most 300 flops, one domain | all 157 chains of the routed assembly (42,510 flops) shifted through in simulation; longest 281 | own `scan_shift.sh` (own_checks_13), `make views` chain table | met |
+| four-state reset | no control output unknown after reset | every sampled control output known | own `four_state.sh` (own_checks_13) | met |
+| bench | all runs pass | 12 runs, 16 of 16 items on the RTL and 24 of 24 gate-level items on every level | signoff `bench`, `gatesim` (signoff_stage_14, signoff_hub_16, signoff_top_16) | met |
 | coverage | 90% lines and branches | pass on every level (top 99.8% lines, 99.3% branches) | signoff `coverage` (same runs) | met |
 | mutants | 85% of 30, 70% of 20 | stage 29 of 30 and 19 of 20; hub 27 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | signoff `mutants` (same runs) | met; every survivor of these draws has a written reason why no test can catch it (test plan). A second draw of the top (`--seed 2`, not the sign-off's) catches 25 of 30 and 18 of 20 (bench_top_seed2c); its survivors are listed as open in the test plan |
 | consistency models | pass | 8 of 9 configurations pass and 14 counterexample runs fail as intended; `message_protocol` exceeds its replay bound of five and is a listed miss (`message_protocol_seven` passes at seven) | `make model` (at commit bbf7645, before the repair) | one listed miss |
-| power, workload at TT | none stated | 188.1 mW over the assembly (stage 40.0 mW each, hub 23.7 mW in their own runs) | signoff `power` (signoff_top_15, signoff_stage_14, signoff_hub_16) | estimate (typical-only SRAM views) |
+| power, workload at TT | none stated | 188.1 mW over the assembly (stage 40.0 mW each, hub 23.7 mW in their own runs) | signoff `power` (signoff_top_16, signoff_stage_14, signoff_hub_16) | estimate (typical-only SRAM views) |
 
 Cell counts are Yosys and OpenROAD counts of kit cells. The SRAM views are
 typical-only abstracts, so every timing and power figure that rests on them is
@@ -144,8 +144,8 @@ The routed ECO now routes each partition again in full: 83 minutes on the
 stage in partition_route_13 (7 threads), on top of its first detailed route
 of about 75 minutes, so a partition takes about three hours from RTL to its
 abstract (from the steps' logs; no build from an empty folder has been
-timed with this flow), and the top about 30 minutes on 14 threads
-(top_route_13) once the partitions' views exist. Those thread counts are the Makefile's defaults,
+timed with this flow), and the top about 40 minutes on 14 threads
+(top_route_14) once the partitions' views exist. Those thread counts are the Makefile's defaults,
 since detailed routing repeats exactly only at a fixed count, and
 `THREADS=n` on the command line overrides them. Before the routed ECO
 routed in full, `SIGNOFF_JOBS=7 make -j2 signoff` from an empty build folder
@@ -164,7 +164,7 @@ What is closed on the repaired RTL: the specification and interface
 reference model and bench (12 runs, with the tests of the three repairs),
 mutants on every level, the four-state simulation, the scan shift of the
 routed assembly, CI, `mau_stage`, signed off (signoff_stage_14), and every
-check of the top's own (signoff_top_15). The hand-off views and the pin orders in `doc/pin_orders.rst` are those of the
+check of the top's own (signoff_top_16). The hand-off views and the pin orders in `doc/pin_orders.rst` are those of the
 build above; they carry the misses below.
 
 What is open:
@@ -196,24 +196,34 @@ What is open:
   repeated the same counts (70 new or resized cells, against 49 in
   partition_route_16 and 79 in partition_route_14) and still had 207
   violations at the 16th iteration, about 100 minutes into its detailed
-  route, where it was stopped for lack of time. The README's build keeps
-  partition_route_16.
-- Top (signoff_top_15): its `levels` check fails with the hub's run, and
+  route, where it was stopped for lack of time. A slew mend after the routed
+  ECO (`flow/eco_mend.tcl`, commits 0c24696 and 3916385) reads the routed
+  ECO's extracted wires, resizes the drivers of nets over 300 ps on those
+  wires or puts a repeater half way to their far loads (28 nets: 20 drivers,
+  8 repeaters). Routed round the kept wires, it stood at 383 violations
+  after 13 iterations, its last ones on one thread (partition_route_19);
+  routed again in full, it kept one violation from the 40th iteration on,
+  and its 53rd iteration ran over 30 minutes without ending
+  (partition_route_20). Both were stopped; no level takes the mend in the
+  build (`ECO_MEND_LEVELS` in `flow/flow.mk` is empty), and `make
+  eco-mend-mau_hub` runs it alone at the commit of this README. The
+  README's build keeps partition_route_16.
+- Top (signoff_top_16): its `levels` check fails with the hub's run, and
   the outline goal and the channel fault are open (below). Its own checks
-  pass; hold at SS is thin, +2.1 ps from `rst_n` into
-  `u_reset.core_first_reg`, the register that now takes its clock from a
-  feed.
-- Own checks (own_checks_12): the flat hold misses by 2.2 ps at SS from
-  `rst_n` into `u_reset.core_first_reg`, whose flat reference is that
-  register itself, while the top's run counts from the mean of the top's
-  flops (the register comes 6.9 ps before it); and by 5.9 ps at FF from
-  `scan_in[84]` into `u_stage3/e0_data[6]_reg/SI`: the core scan inputs count
-  from the mean of their 151 registers in every partition, and S3's clock
-  comes 37.2 ps after the top's mean at FF once routed (the tree step
-  estimated 23.2 ps). Repairing these inputs' hold early in the tree step
-  (commit 22042cd, reverted) left its database unchanged, since they met the
-  margin there; the top's flow repairs hold 60 ps early only for the inputs
-  of its own chains; the plain channels, below.
+  pass.
+- Own checks (own_checks_13): the flat hold misses by 0.9 ps at FF from
+  `scan_in[154]` into the top's `station_data[509]_reg/SI`. Flat timing
+  counts the inputs of the top's own chains from the partition flops behind
+  the same chains' ports, which come earlier than the top's flops, while the
+  top's run counts from the mean of the top's flops. The tree step repairs
+  hold into these inputs 60 ps early on its estimates, which took them from
+  -25.5 ps (own_checks_11) to a pass in own_checks_12; after the route of
+  top_route_14 this one is 0.9 ps short. The other two misses of
+  own_checks_12 (-2.2 ps at SS from `rst_n`, -5.9 ps at FF into S3's chain)
+  are gone since the tree step repairs every scan input 60 ps early and
+  `rst_n` 30 ps early against its register's clock (commit 0c24696; 30 ps
+  for the partitions' scan inputs, commit 22042cd, had changed nothing).
+  The plain channels, below.
 - Channels and die area: the corner channel between S0 and S1 is 16.0 um and
   the right corridor 19.0 um, above the 12 um limit for plain channels, so
   the box is 555.1 x 277.6 um (154,079 um2) against the outline goal of
